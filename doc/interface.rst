@@ -1,0 +1,757 @@
+Bismuth-RSP interface
+=====================
+
+Bismuth-RSP times the UWB replies of up to 32 responders in one ranging round.
+You open a round, arm up to four correlator banks per slot with one slot
+descriptor each, stream the receiver's samples into ``smp_*`` and collect one
+result word per slot from ``res_*``. The correlation window behind each result
+can be read back from the profile store over ``prf_*``, and the per-bank codes
+and the search settings are written over the register ring.
+
+This document gives what you see at the pins of ``rsp_top`` and, for
+integration of the hardened bank, at the pins of ``rsp_bank``. Every number
+that a testbench needs is given here once.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Ports timed on it
+   * - ``clk_core``
+     - 140 MHz
+     - ``cmd_*``, ``res_*``
+   * - ``clk_fab``
+     - 70 MHz, ``clk_core`` divided by two, rising edges aligned
+     - ``prf_*``
+   * - ``clk_smp``
+     - 124.8 MHz, asynchronous
+     - ``smp_*``
+   * - ``clk_ring``
+     - 25 MHz, asynchronous
+     - ``ring_*``
+
+Each clock has an active-low reset port (``rst_core_n``, ``rst_fab_n``,
+``rst_smp_n``, ``rst_ring_n``). A reset asserts asynchronously and is released
+through a two-flop synchronizer in every clock domain that takes it, so its
+effect ends two or three edges of that domain's clock after the port rises.
+A reset must be held low for at least the minimum length below, which covers
+three edges of the slowest clock that synchronizes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clocks that synchronize it
+     - Minimum length
+   * - ``rst_core_n``
+     - ``clk_core`` (top and each bank), ``clk_smp``, ``clk_fab``, ``clk_ring`` (top and each bank)
+     - 120 ns
+   * - ``rst_smp_n``
+     - ``clk_smp``, ``clk_core``
+     - 25 ns
+   * - ``rst_fab_n``
+     - ``clk_fab``
+     - 43 ns
+   * - ``rst_ring_n``
+     - ``clk_ring`` (top and each bank)
+     - 120 ns
+
+Flops whose outputs feed an SRAM or logic of another clock domain take their
+reset synchronously, from the synchronizer of their own domain, or hold data
+with no reset at all. An asynchronous reset edge therefore never reaches an
+SRAM pin or a running domain in the middle of a cycle.
+
+What each reset does alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n``
+     - Every ``clk_core`` register of the top and the banks returns to its
+       reset value: the round is closed, every slot in progress is dropped
+       without a result, the result queue is emptied and the search
+       settings and bank codes return to their reset values. Both FIFO
+       pointers are cleared. ``cmd_ready`` and ``res_valid`` are low and
+       ``prf_ready`` is low. A ring access to a ``clk_core`` register is
+       answered with status 1 (no acknowledge). The tag counter keeps
+       counting and the profile store keeps its contents.
+   * - ``rst_smp_n``
+     - The sample port register, the tag counter and both FIFO pointers are
+       cleared. If a round is open it is closed, and every slot still armed
+       or folding ends with a result of status 4 (aborted). A slot that has
+       finished folding completes normally. ``cmd_ready`` is low while the
+       ``clk_core`` side sees ``clk_smp`` in reset.
+   * - ``rst_fab_n``
+     - The fabric port registers are cleared: ``prf_ready`` and
+       ``prf_rvalid`` are low, and a read in flight is lost. Nothing on
+       ``clk_core`` is affected.
+   * - ``rst_ring_n``
+     - Every ring node of the top and the banks is cleared: a frame in
+       progress is lost and ``ring_out_valid`` is low. A register access
+       that had already been handed to ``clk_core`` may still complete, but
+       no answer is sent for it. Register contents are kept.
+
+No port accepts a transfer while the logic behind it is in reset:
+``cmd_ready`` and ``prf_ready`` are low, samples at ``smp_*`` are dropped and
+bytes at ``ring_in_*`` are ignored. The first transfer is accepted in the
+first cycle after the reset's effect has ended, and you may offer it in that
+cycle.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk_smp``
+     - west
+     - the four samples on ``smp_data`` are valid
+   * - ``smp_data``
+     - in
+     - 48
+     - ``clk_smp``
+     - west
+     - sample i (0 to 3) in bits 12i+11 to 12i: I in the low six bits, Q
+       in the high six, two's complement
+   * - ``cmd_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - east
+     - command word offered
+   * - ``cmd_data``
+     - in
+     - 32
+     - ``clk_core``
+     - east
+     - command word
+   * - ``cmd_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - command word accepted in this cycle if ``cmd_valid`` is high
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - result word offered
+   * - ``res_data``
+     - out
+     - 64
+     - ``clk_core``
+     - east
+     - result word
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - east
+     - result word taken in this cycle if ``res_valid`` is high
+   * - ``prf_valid``
+     - in
+     - 1
+     - ``clk_fab``
+     - east
+     - profile read request
+   * - ``prf_addr``
+     - in
+     - 10
+     - ``clk_fab``
+     - east
+     - profile word address, responder times 32 plus word
+   * - ``prf_ready``
+     - out
+     - 1
+     - ``clk_fab``
+     - east
+     - high whenever neither the fabric nor the core logic is in reset
+   * - ``prf_rvalid``
+     - out
+     - 1
+     - ``clk_fab``
+     - east
+     - read data valid
+   * - ``prf_rdata``
+     - out
+     - 64
+     - ``clk_fab``
+     - east
+     - read data
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - in
+     - 1, 8
+     - ``clk_ring``
+     - south
+     - register ring input, one byte per valid cycle
+   * - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - out
+     - 1, 8
+     - ``clk_ring``
+     - south
+     - register ring output
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - any
+     - south
+     - scan shift enable and test mode, both 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - any
+     - south
+     - scan chains; ``scan_out`` is 0 while ``scan_en`` is 0
+   * - ``clk_core``, ``rst_core_n``, ``clk_fab``, ``rst_fab_n``
+     - in
+     -
+     -
+     - east
+     -
+   * - ``clk_smp``, ``rst_smp_n``
+     - in
+     -
+     -
+     - west
+     -
+   * - ``clk_ring``, ``rst_ring_n``
+     - in
+     -
+     -
+     - south
+     -
+
+All handshakes transfer on a rising clock edge at which both valid and ready
+are high. ``cmd_valid`` and ``res_valid`` must not depend on the other side's
+ready in the same cycle.
+
+Time base
+---------
+
+A free-running counter on ``clk_smp``, cleared only by ``rst_smp_n``, tags
+every clk_smp cycle. A group is the four samples of one clk_smp cycle, and
+its tag is its 31-bit cycle count. Absolute sample 4t+i is sample i of the
+group with tag t. Start groups, estimates and timestamps all count in this
+time base, so no synchronizer latency moves them. Timestamps are in units of
+1/128 of a sample (about 15.6 ps); a timestamp is 512 times a tag plus the
+sample and fraction within the group, modulo 2^40.
+
+While a round is open, or while any bank is armed or folding, the ingress
+writes one group into its FIFO in every clk_smp cycle. When ``smp_valid`` is
+low in a cycle, that group's four samples are taken as zero. When no round is
+open and every bank is idle, the ingress writes nothing and its storage clock
+is stopped; the tag counter keeps counting.
+
+You learn where the tag stands from the result of the open-round command
+(status 6). Its timestamp is 512 times the tag of the first group that the
+ingress passes to the banks after the command was accepted. That group was
+sampled at ``smp_*`` at most 12 clk_smp cycles before and at most 8 clk_smp
+cycles after the rising ``clk_core`` edge that accepted the command.
+
+Commands
+--------
+
+Each command is one or two 32-bit words on ``cmd_*``. The opcode is in bits
+31 and 30 of the first word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Words
+     - Result
+   * - 00
+     - no operation
+     - 1
+     - none
+   * - 01
+     - open round
+     - 1
+     - one result of status 6
+   * - 10
+     - slot descriptor
+     - 2
+     - exactly one result, of status 0 to 5
+   * - 11
+     - close round
+     - 1
+     - none; every slot still armed ends with status 3
+
+Slot descriptor, first word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Range
+   * - 31:30
+     - opcode, 10
+     -
+   * - 29:28
+     - bank
+     - 0 to 3
+   * - 27:23
+     - responder
+     - 0 to 31
+   * - 22:12
+     - symbols to fold, N
+     - 1 to 1,024
+   * - 11:3
+     - window offset, w0, in samples
+     - 0 to 507
+   * - 2:0
+     - ignored
+     -
+
+Slot descriptor, second word (the word after a first word is always taken as
+its second word):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Range
+   * - 31:11
+     - start group S, the low 21 bits of the tag of the first group folded
+     - any
+   * - 10:0
+     - estimate e, the narrowband arrival estimate in groups after S
+     - 0 to 2,031
+
+A descriptor is rejected, with a result of status 5, when no round is open or
+a field is out of range. Otherwise the command unit hands it to its bank as
+soon as that bank is idle and the bank's previous result has entered the
+result queue; until then ``cmd_ready`` stays low, so a descriptor for a busy
+bank waits and blocks the words behind it. A descriptor for an idle bank is
+handed over within 4 cycles of its second word.
+
+A handed-over slot is armed. The bank starts folding at the group whose tag
+ends in S. If the bank sees a later group first (S lies in the past, by at
+most 2^20 groups, modulo 2^21), the slot ends at once with status 3 (missed).
+Close round ends every slot that is still armed with status 3; a slot already
+folding goes on and finishes on live samples. The bank alone decides between
+folding and missed, so a close round that meets the start group gives exactly
+one of the two outcomes.
+
+Open round while a round is open starts no new round but gives another
+status-6 result. Close round while no round is open has no effect.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:59
+     - responder (0 for status 6)
+   * - 58:19
+     - timestamp, 1/128 sample (0 for status 3, 4 and 5)
+   * - 18:8
+     - power, the peak magnitude divided by 128 (0 for status 3 to 6)
+   * - 7:5
+     - status
+   * - 4:0
+     - quality (0 for status 3 to 6)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0
+     - first path found and interpolated
+   * - 1
+     - first path at the start of the window (every tap from tap 0 to the peak is above the threshold)
+   * - 2
+     - peak below the threshold; the timestamp gives the peak
+   * - 3
+     - missed: armed after its start group, or still armed at close round
+   * - 4
+     - aborted by a ``clk_smp`` reset
+   * - 5
+     - descriptor rejected
+   * - 6
+     - round open; the timestamp gives the tag (see Time base)
+   * - 7
+     - not used
+
+The result queue holds four words. Results of different slots leave in the
+order in which they are finished; you must match them by responder. A result
+waiting at ``res_*`` holds the search and, through it, the banks, so
+back-pressure delays later results but loses none.
+
+Processing of one slot
+----------------------
+
+This section defines the result bit-exactly. ``model/rsp_model.py`` implements
+it.
+
+Fold
+~~~~
+
+Folded symbol F has 508 complex samples F[s], s = 0 to 507, each a pair of
+16-bit two's-complement sums. For symbol k = 0 to N-1 and s = 4n + p
+(n = 0 to 126, p = 0 to 3), F[s] is the sum over k of sample p of the group
+with tag S + 127k + n.
+
+Correlation
+~~~~~~~~~~~
+
+The bank's code c[k], k = 0 to 126, is ternary (-1, 0, +1). Tap tau
+(0 to 63) of the window is
+
+    W[tau] = sum over k = 0 to 126 of c[k] * F[(w0 + tau + 4k) mod 508]
+
+for I and Q separately, a 23-bit two's-complement value each. The code is
+the one in the bank's code registers when the slot is armed.
+
+First-path search
+~~~~~~~~~~~~~~~~~
+
+With |x| the absolute value and all shifts arithmetic:
+
+1. magnitude: mag[tau] = (max(|I|, |Q|) + (min(|I|, |Q|) >> 1)) >> 5, an
+   18-bit unsigned value;
+2. noise floor: noise = (sum of the 64 magnitudes) >> 6;
+3. threshold: thr = min(262143, (noise * THRESHOLD) >> 3), with THRESHOLD
+   the register's value when the search takes the window's first tap;
+4. peak: P is the lowest tap with the largest magnitude;
+5. leading edge:
+
+   - if mag[P] < thr, the status is 2 and a = 128 P;
+   - otherwise j is the largest tap below P with mag[j] < thr; if there is
+     none, the status is 1 and a = 0;
+   - otherwise the status is 0 and a = 128 j + floor(128 (thr - mag[j]) /
+     (mag[j+1] - mag[j]));
+
+6. position in the symbol: A = (128 w0 + a) mod 65,024;
+7. slot-boundary resolution: with g = A >> 9, m is the value of 0 to 15 that
+   gives the least |e - (g + 127 m)|, the lowest such m on a tie;
+8. timestamp: (512 T_S + 65,024 m + A) mod 2^40, where T_S is the full
+   31-bit tag of the start group;
+9. power: mag[P] >> 7;
+10. quality: min(31, 2 max(0, b(mag[P]) - b(noise))), with b(x) the index of
+    the highest set bit of x and b(0) = 0.
+
+T_S is formed from the low 21 bits S and the tag of the last group passed
+to the banks, so a result is right as long as it is produced within 2^20
+groups (8.4 ms) of its start group.
+
+Profile store
+-------------
+
+The profile of responder r is the 64 taps of its last window, scaled to
+16 bits: I16 = sat16(I >> SCALE) and Q16 = sat16(Q >> SCALE), with SCALE the
+register's value when the search takes the window's first tap and sat16
+clamping to -32,768 and 32,767. It is written for results of status 0, 1 and
+2 only, and its 32 words are written before the slot's result reaches the
+result queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``prf_addr``
+     - ``prf_rdata`` bits
+     - Content
+   * - 32r + w (r = 0 to 31, w = 0 to 31)
+     - 15:0, 31:16
+     - I16 and Q16 of tap 2w
+   * -
+     - 47:32, 63:48
+     - I16 and Q16 of tap 2w+1
+
+A read request is taken at every rising ``clk_fab`` edge at which
+``prf_valid`` and ``prf_ready`` are high; reads never wait. Its data appears
+with ``prf_rvalid`` after the second following ``clk_fab`` edge, so a
+request at edge n gives data in the cycle after edge n+2, and one read per
+``clk_fab`` cycle is sustained. A read that meets a search write of the same
+word returns either the old or the new word, never a mix of the two; a read
+requested after the slot's result has been taken at ``res_*`` returns the
+new word. Words that were never written read as undefined; no reset clears
+the store.
+
+Register ring
+-------------
+
+The ring runs on ``clk_ring`` from ``ring_in_*`` through the top's node and
+the nodes of banks 0, 1, 2 and 3 to ``ring_out_*``. Every frame is six bytes,
+each on a cycle with ``*_valid`` high; a frame may have gaps between its
+bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Request
+     - Answer
+   * - 0
+     - bit 7 = 0, bits 6:0 = hop count
+     - bit 7 = 1, bits 6:5 = status, bits 4:0 = 0
+   * - 1
+     - bit 7 = write, bits 6:0 = register address
+     - byte 1 of the request
+   * - 2 to 5
+     - write data, least significant byte first
+     - register value after the access, least significant byte first (0 for
+       status 1 and 2)
+
+Each node forwards an answer unchanged, one clk_ring cycle later. A node that
+receives a request with hop count zero takes it, performs the access and then
+sends its answer as six bytes on consecutive cycles. A node that receives a
+request with a non-zero hop count forwards it one cycle later with the count
+decremented. The top is hop 0 and bank b is hop b+1; a request with a hop
+count of 5 or more leaves ``ring_out_*`` as a request with the count reduced
+by 5.
+
+You must wait for the answer of one request at ``ring_out_*`` before you send
+the next; the ring carries one frame at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Answer status
+     - Meaning
+   * - 0
+     - done
+   * - 1
+     - no acknowledge: the ``clk_core`` side was in reset
+   * - 2
+     - no such register; nothing was written
+   * - 3
+     - not used
+
+The registers live on ``clk_core`` and are reached through a
+request-and-acknowledge crossing that holds the data until it is
+acknowledged. A pending request opens the clock gate in front of its
+register, so an access to an idle bank completes. An access takes at most
+12 clk_ring cycles from the request's last byte to the answer's first byte.
+A write to a read-only register changes nothing and is answered with status
+0.
+
+Top registers (hop 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ID
+     - read
+     - 0x52535001
+     - 31:0 identification
+   * - 0x01
+     - THRESHOLD
+     - read, write
+     - 24
+     - 7:0 threshold factor in eighths of the noise floor; 31:8 read 0
+   * - 0x02
+     - SCALE
+     - read, write
+     - 7
+     - 2:0 profile scaling shift; 31:3 read 0
+   * - 0x03
+     - STATUS
+     - read
+     -
+     - 0 round open; 7:4 bank b armed or busy; 15:8 FIFO overflow count,
+       saturating at 255; 31:16 read 0
+
+Bank registers (hop b+1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00 to 0x07
+     - CODE0 to CODE7
+     - read, write
+     - 0
+     - chips 16i to 16i+15 of the code, chip 16i+j in bits 2j+1 and 2j: 01
+       is +1, 11 is -1, 00 and 10 are 0; bits 31:30 of CODE7 read 0
+   * - 0x08
+     - STATUS
+     - read
+     -
+     - 2:0 state: 0 idle, 1 armed, 2 folding, 3 correlating, 4 window
+       waiting for the search; 31:3 read 0
+
+Settings take effect only between slots. The bank copies its code into the
+correlator when a slot is armed, and the search takes THRESHOLD and SCALE
+with a window's first tap, so a write during a slot changes nothing for that
+slot and applies to the next.
+
+Latency
+-------
+
+A slot's result latency runs from the rising ``clk_smp`` edge that takes the
+slot's last sample at ``smp_*`` to the rising ``clk_core`` edge after which
+``res_valid`` is high with that result. With no other slot contending for
+the search and ``res_ready`` high, it is at most 162 + 8,128/LANES cycles of
+``clk_core`` (416 at 32 lanes).
+
+When several banks finish at once, the search takes their windows one at a
+time, in the round-robin order of the bank numbers after the last bank
+served. Each further window adds at most 180 cycles, so the k-th of four
+results that end together comes at most 416 + 180 (k - 1) cycles after the
+last sample.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A fabric read meets a search write of the same word
+     - the old or the new word, whole (see Profile store)
+   * - Four banks finish in the same cycle
+     - windows are taken one at a time in round-robin order; results leave
+       in that order (see Latency)
+   * - A ring write to a busy bank
+     - done at once and answered; the slot in progress keeps the code it
+       was armed with
+   * - A slot for a busy bank
+     - ``cmd_ready`` stays low until the bank is idle and its result is
+       queued; then the slot is armed
+   * - Close round meets a slot's start group
+     - exactly one result: folded (status 0 to 2) or missed (status 3)
+   * - ``res_ready`` low
+     - results wait in the queue; when it is full the search and the banks
+       wait, and commands that give a result wait at ``cmd_ready``
+   * - A bank result and a search result in the same cycle
+     - both enter the queue, in an order that is free
+
+Bank ports
+----------
+
+Every bank port has a flop next to its pin, so each path between the top and
+a bank runs from flop to flop and each signal reaches the other side one
+cycle after it is driven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk_core``, ``rst_core_n``, ``clk_ring``, ``rst_ring_n``
+     - in
+     - 1 each
+     - clocks and raw resets, synchronized inside the bank
+   * - ``bc_valid``
+     - in
+     - 1
+     - a group is broadcast in this cycle
+   * - ``bc_group``
+     - in
+     - 21
+     - low 21 bits of the group's tag
+   * - ``bc_data``
+     - in
+     - 48
+     - the group's samples, as at ``smp_data``
+   * - ``slot_valid``
+     - in
+     - 1
+     - one-cycle pulse that arms the bank with ``slot_data``; ignored unless
+       the bank is idle
+   * - ``slot_data``
+     - in
+     - 41
+     - 40:20 start group S, 19:9 symbols N, 8:0 window offset w0
+   * - ``slot_ready``
+     - out
+     - 1
+     - the bank is idle
+   * - ``slot_cancel``
+     - in
+     - 1
+     - one-cycle pulse: a slot that is still armed ends as missed
+   * - ``slot_abort``
+     - in
+     - 1
+     - one-cycle pulse: a slot that is armed or folding ends as aborted
+   * - ``end_valid``
+     - out
+     - 1
+     - one-cycle pulse when a slot ends
+   * - ``end_status``
+     - out
+     - 2
+     - 0 window delivered, 1 missed, 2 aborted
+   * - ``win_valid``
+     - out
+     - 1
+     - a tap is transferred in this cycle
+   * - ``win_tap``, ``win_i``, ``win_q``
+     - out
+     - 6, 23, 23
+     - tap number and its complex sum
+   * - ``win_request``
+     - out
+     - 1
+     - the bank has taps of its window to offer, high from the end of its
+       first pass until its 64th tap has been sent
+   * - ``win_ready``
+     - in
+     - 1
+     - grant from the search
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - in
+     - 1, 8
+     - ring input on ``clk_ring``
+   * - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - out
+     - 1, 8
+     - ring output on ``clk_ring``
+   * - ``scan_en``, ``scan_mode``, ``scan_in[3:0]``
+     - in
+     - 1, 1, 4
+     - scan
+   * - ``scan_out[3:0]``
+     - out
+     - 4
+     - scan, 0 while ``scan_en`` is 0
+
+The window bus is a granted stream. The search raises ``win_ready`` to one
+bank at a time, chosen round-robin among the banks whose ``win_request`` is
+high, and holds it until it has taken that bank's 64th tap. A bank
+drives ``win_valid`` high for one cycle per tap, only while it sees the
+grant, and the search takes every tap on which ``win_valid`` is high. The
+bank offers the taps of one pass as soon as the pass ends, while the next
+pass runs. At 32 lanes, pass 0 gives taps 0, 1, 4, 5, ... 60, 61 in this
+order and pass 1 gives 2, 3, 6, 7, ... 62, 63, so taps 2w and 2w+1 always
+arrive on consecutive transfers. The bank sends ``end_valid`` with status 0
+after its 64th tap, and returns to idle.
