@@ -389,7 +389,8 @@ Results
    * - 3
      - missed: armed after its start group, or still armed at close round
    * - 4
-     - aborted by a ``clk_smp`` reset
+     - aborted: a ``clk_smp`` reset while the slot was armed or folding, or
+       a gap in the tags of the groups it was folding
    * - 5
      - descriptor rejected
    * - 6

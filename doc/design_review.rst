@@ -1,0 +1,159 @@
+Bismuth-RSP design review
+=========================
+
+The plan was reviewed before any design work by readers who had no part in
+it and who worked concrete cases through it. Rows DR-1 to DR-13 come from the
+review of the first plan, and rows DR-14 to DR-18 from a second review of the
+plan after those fixes. Every case held for the plan as it then stood, and
+each fix below is part of *Bismuth-RSP plan*.
+
+Tests are runs of the top-level testbench, named by the plusarg that selects
+them. Flow runs are sign-off timing at the slow and fast corners and the
+project's skew, hold-buffer, idle-ratio and utilization scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - The four banks are one hardened block with no identity pins, so a
+       ring frame meant for one bank is taken by all of them and four banks
+       cannot hold four codes.
+     - serious
+     - Ring frames carry a hop count that each node decrements.
+     - ``ring``
+   * - DR-2
+     - Group numbering began behind a synchronizer, so the same reply moved
+       by one ``clk_smp`` cycle (8 ns) from round to round, and an overflow
+       shifted every later group.
+     - serious
+     - A free-running, ungated ``clk_smp`` counter tags every group, and
+       start groups, estimates and timestamps count in it.
+     - ``timebase``
+   * - DR-3
+     - A ring access between rounds found its register's clock gate closed,
+       got no acknowledge and hung the ring.
+     - serious
+     - A pending ring request opens the gate in front of its register, and
+       only the request flop is ungated.
+     - ``ring``, idle-ratio script
+   * - DR-4
+     - A code written in the middle of a pass rotated the code for that
+       window and the ones after it, and a ``clk_core`` reset alone made the
+       crossing repeat or lose a write.
+     - serious
+     - Settings apply only between slots, with the code copied at arming.
+       While the core side is in reset it gives no acknowledge, and the
+       answer says so.
+     - ``ring``, ``resets_alone``
+   * - DR-5
+     - A reset of one FIFO side cleared only its own pointer, so the other
+       side passed up to 15 stale groups into an armed bank.
+     - serious
+     - Either reset clears both pointers. A ``clk_smp`` reset closes the
+       round and aborts every armed or folding slot.
+     - ``resets_alone``, ``smp_reset``
+   * - DR-6
+     - After ``rst_core_n`` alone, the core-side phase flop could restart on
+       the wrong edge, and every fabric read then returned the previous
+       request's word.
+     - serious
+     - The read edge is found by sampling a ``clk_fab`` toggle flop on
+       ``clk_core``, a timed path.
+     - ``profile``
+   * - DR-7
+     - The fabric port accepted reads while the ``clk_core`` logic behind it
+       was in reset.
+     - serious
+     - ``prf_ready`` is low while the core or fabric logic is in reset.
+     - ``profile``, ``resets_alone``
+   * - DR-8
+     - Profile DOUT with a 4:1 select and the route to a ``clk_fab``
+       register missed setup by about 0.1 ns at 3 ns insertion, and by
+       0.3 ns at 5.1 ns.
+     - serious
+     - The read word is registered on ``clk_core`` beside the SRAMs, and a
+       read returns two ``clk_fab`` cycles after its request.
+     - sign-off timing at slow, ``profile``
+   * - DR-9
+     - Clocking the SRAMs 0.5 ns early left 0.1 ns of the 0.6 ns skew for
+       every register, gate branch and ``clk_fab``, less than corner drift
+       and OCV take.
+     - serious
+     - SRAM clocks are balanced with the registers, SRAM input hold is met
+       by one delay cell a pin, and insertion is aimed at about 3 ns.
+     - skew script at slow and fast, hold-buffer script
+   * - DR-10
+     - A descriptor held at ``slot_ready`` by back-pressure past its start
+       group left its bank armed for ever, and the next descriptor blocked
+       the command port, close round included.
+     - serious
+     - A bank armed after its start group ends the slot at once as missed,
+       and close round ends every armed slot the same way.
+     - ``backpressure``, ``commands``
+   * - DR-11
+     - With 2:1 banks in a 2x2, 40 um channels and a 1.6:1 outline, the top
+       keeps at least one bank core of area for itself, which caps its
+       utilization at about 43% against the 54% target.
+     - serious (target conflict)
+     - None within the outline rules, as the plan proves. The top's
+       utilization is reported as a miss with this cause.
+     - utilization script
+   * - DR-12
+     - More than 1,024 symbols of full-scale input wrap the 16-bit fold
+       sums.
+     - minor
+     - A slot folds at most 1,024 symbols, and a larger descriptor is
+       rejected.
+     - ``vectors`` (1,024 full-scale symbols), ``commands`` (1,025
+       rejected)
+   * - DR-13
+     - With the bank settings ungated and the top's MAC-side logic on the
+       main clock, about 18% of the flops clock between rounds, which spends
+       the 15% idle limit before the clock trunks are counted.
+     - serious
+     - Only request flops, slot control and crossing ends are ungated, and
+       the command unit, result queue and profile control have gates of
+       their own.
+     - idle-ratio script on the ``workload`` run
+   * - DR-14
+     - Close round stopped the FIFO's storage clock while another bank was
+       still folding, so that fold took stale groups or none.
+     - serious
+     - The ingress keeps writing while any bank is armed or folding.
+     - ``commands`` (close round while another bank folds)
+   * - DR-15
+     - Close round could not reach an armed bank whose slot register was
+       full, and the bank had no status output, so one slot could give two
+       results.
+     - serious
+     - The bank has ``slot_cancel``, ``slot_abort`` and ``end_status``, and
+       it alone decides how a slot ends.
+     - ``commands`` (close round at the start group)
+   * - DR-16
+     - A gap in ``smp_valid`` shifted or skipped fold rows, and a missing
+       start group left a slot waiting.
+     - serious
+     - While running, the ingress writes one group every ``clk_smp`` cycle,
+       with zeros where ``smp_valid`` is low.
+     - ``commands`` (``smp_valid`` gaps, missing start group)
+   * - DR-17
+     - An asynchronous reset of one domain could change SRAM address pins or
+       crossing data in the middle of a cycle of a running domain.
+     - serious
+     - Flops that feed an SRAM or another running domain reset
+       synchronously or hold data with no reset.
+     - ``resets_min`` (resets in each cycle of a transfer), ``profile``
+       (core reset on each edge during reads)
+   * - DR-18
+     - The MAC had no way to learn the time base in which it gives start
+       groups and estimates.
+     - serious
+     - Each open round is answered with a status-6 result whose timestamp
+       gives the tag.
+     - ``timebase``

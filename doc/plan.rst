@@ -1,0 +1,721 @@
+Bismuth-RSP plan
+================
+
+Bismuth-RSP times the UWB replies of up to 32 responders in one 802.15.4ab
+ranging round, in IHP SG13G2 at 140 MHz. The narrowband radio has already
+given each responder a coarse arrival estimate, and the responders reply in
+slots of four, each on its own length-127 ternary preamble code. Four
+correlator banks each take one responder of a slot. A bank folds that
+responder's preamble symbols into one symbol of 508 samples and correlates a
+64-tap window of it against the responder's code. A shared first-path search
+turns each window into a timestamp, power and quality, and writes the window
+into a profile store that the fabric reads.
+
+What you see at the ports and registers, the reset effects and the bit-exact
+processing are specified in *Bismuth-RSP interface*, called the interface
+specification below and cited by section. This plan gives the structure,
+budgets, clocks, resets and floorplans behind it.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Units
+     - SRAMs
+     - Planned cells
+   * - Partition, hardened once and placed four times
+     - ``rsp_bank``
+     - slot control, fold datapath, correlator lanes, window store, ring
+       node
+     - 4 x RM_IHPSG13_2P_256x32_c2_bm_bist (phase SRAMs)
+     - 16,000
+   * - Top
+     - ``rsp_top``
+     - ingress FIFO and broadcast, command unit, first-path search, profile
+       store, fabric port, result queue, ring head, reset synchronizers,
+       root clock gates
+     - 4 x RM_IHPSG13_1P_256x64_c2_bm_bist (profile SRAMs)
+     - 14,000
+
+The design totals about 78,000 placed cells and 20 SRAMs, four in each bank
+and four at the top. The bank is instantiated four times with no parameter
+override and has no identity pins. SRAMs, clock gates and synchronizers
+are used only through the wrappers ``rsp_sram_2p``, ``rsp_sram_1p``,
+``rsp_clock_gate``, ``rsp_sync`` and ``rsp_reset_sync``. The sign-off levels
+are named after the modules.
+
+The correlator's width is ``LANES`` in ``rsp_pkg``. A group of 16 lanes works
+on the 16 taps of one sample phase, so ``LANES`` is 16 or 32. 48 lanes lie
+within the accepted range of 16 to 48, but they need two passes for 64 taps,
+as 32 do, so they buy no speed. The first synthesis counts ``rsp_bank`` at 16
+and at 32 lanes, and ``LANES`` is set to the value whose bank is nearer 16,000
+cells. It is 32. The counts at both values are in the record of the trial
+synthesis run in runs/.
+
+Data flow
+---------
+
+Ingress
+~~~~~~~
+
+``smp_valid`` and ``smp_data`` are registered at the port on ``clk_smp``. A
+free-running counter on ``clk_smp``, ungated and cleared only by
+``rst_smp_n``, gives every group its tag (see Time base in the interface
+specification). The group and its tag are written into an 8-entry flop FIFO
+with Gray-coded pointers, and the ``clk_core`` side reads each entry under its
+synchronized copy of the write pointer. The read side sends each group with
+the low 21 bits of its tag down a two-stage broadcast pipeline to the
+``bc_*`` pins of all four banks.
+
+While a round is open, or any bank is armed or folding, the write side writes
+one group in every ``clk_smp`` cycle. Where ``smp_valid`` is low, that group's
+samples are written as zeros. The groups that reach a bank therefore carry
+consecutive tags, a fold row never shifts and a start group is never skipped.
+The command unit keeps a busy flag for each bank from the slot's hand-over
+until the slot's result is queued, which covers armed and folding. The run
+level (round open, an open round pending or any bank busy) crosses into
+``clk_smp`` through a two-flop synchronizer, and the FIFO's storage clock
+stays on until that level falls.
+
+``clk_core`` reads at 140 MHz, faster than ``clk_smp`` writes at 124.8 MHz. A
+write reaches the read side through the pointer synchronizer within three
+``clk_core`` cycles (21.4 ns), in which at most three more groups are
+written. At most four entries are therefore in use, and the eight entries
+cannot fill in operation. An overflow is still counted, and the count is read
+over the ring.
+
+Either reset clears both pointers, because each side takes ``rst_smp_n`` and
+``rst_core_n`` through a synchronizer of its own. A reset of one side can
+then never leave the other side reading stale entries.
+
+Fold
+~~~~
+
+Row n of phase SRAM p accumulates sample 4n + p of every symbol of the slot
+(n = 0 to 126) as complex 16-bit I and Q in one 32-bit word. The first symbol
+writes and later symbols add. Port A reads and port B writes, in this
+pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - t
+     - group registered at the bank's input, port A address and read enable
+       from flops
+   * - t+1
+     - DOUT valid 5.32 ns after the clock at the slow corner, captured by a
+       flop with no logic in front of it
+   * - t+2
+     - complex 16-bit add, or the new sample alone for the first symbol
+   * - t+3
+     - port B address, data and write enable from flops
+
+A row is read again 127 groups later, and groups arrive at most one per
+``clk_core`` cycle. A read therefore never meets a write that is still in
+the pipeline, and no bypass is needed.
+
+A full-scale 6-bit sample is -32, and 1,024 symbols of it sum to -32,768,
+the end of the 16-bit range. A slot folds at most 1,024 symbols for this
+reason, and a descriptor asking for more is rejected. Every write is a whole
+word, so the mask pins are tied high. DLY is tied high and BIST held off, as
+the SRAM's datasheet asks. The 128-bit capture register of the four phases
+also feeds the correlator.
+
+Correlation
+~~~~~~~~~~~
+
+The window is defined in the interface specification (Correlation). At 32
+lanes the lanes form two groups (g = 0, 1) and a window takes two passes
+(p = 0, 1). Lane j (0 to 15) of group g computes tap tau = 4j + 2p + g in pass
+p.
+
+With L = (w0 + 2p + g) mod 508 and q0 = L div 4, the sample that tap tau
+takes with chip k is (L + 4(j + k)) mod 508. Because 508 = 4 x 127, that
+sample lies in phase SRAM L mod 4 at row (q0 + j + k) mod 127. In cycle t of
+a pass (t = 0 to 126), group g reads row (q0 + t) mod 127 of phase SRAM
+L mod 4 through port A, and every lane of the group takes that word. Lane j
+then needs the chip with j + k = t modulo 127, which is chip (t - j) mod 127.
+One 127-chip circular code register, copied from the code registers when the
+slot is armed and rotated by one chip a cycle, gives each lane its chip from a
+fixed position. The two groups' values of L differ by one, so they always
+read different phase SRAMs.
+
+A pass takes 127 cycles, and 64 taps take 64/LANES passes, so a window takes
+8,128/LANES cycles (254 at 32 lanes). At 16 lanes the one group computes
+tap 4j + p in pass p = 0 to 3.
+
+A chip is -1, 0 or +1, so each lane adds, subtracts or holds. A folded
+sample is at most 32,768 in magnitude, and 127 terms give at most 4,161,536,
+below 2^22. Each lane therefore keeps complex 23-bit sums (16 bits plus 7 for
+127 terms).
+
+Window store
+~~~~~~~~~~~~
+
+The lanes restart at every pass, so the taps of a finished pass move into a
+window store and are offered on the window bus while the next pass runs. Only
+the last pass's taps, still in the lane sums, remain when the correlation
+ends. The bank keeps its window until the search has taken the 64th tap, and
+only then ends the slot. At 32 lanes the store holds the 32 taps of pass 0 at
+46 bits each. It can be built from flops, or from rows 128 to 255 of the phase
+SRAMs, which the fold leaves free, written through port B, which is idle
+during correlation. The trial synthesis picks the smaller, and its record in
+runs/ says which.
+
+First-path search
+~~~~~~~~~~~~~~~~~
+
+The search grants the four window buses round-robin (see Bank ports in the
+interface specification) and takes one tap per cycle. For each tap it forms
+the 18-bit magnitude, keeps the 64 magnitudes by lag, sums the noise floor and
+tracks the peak with a one-cycle 18-bit compare and select. It then scans back
+from the peak for the leading edge with the same loop, interpolates the
+threshold crossing with a serial divider (a 7-bit quotient) and resolves the
+slot boundary. Resolution tests one of the 16 candidates per cycle with an
+11-bit modulo subtract, compare and select. The peak and leading-edge compares
+and the resolution step must each close within one ``clk_core`` period, and
+the rest of the search is pipelined. The taps are scaled to 16 bits and
+written to the profile store as they stream in.
+
+Profile store and fabric port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four single-port 256x64 SRAMs hold 32 responders of 64 complex 16-bit taps.
+Responder r's 32 words lie in SRAM r div 8 at rows 32(r mod 8) to
+32(r mod 8) + 31. The SRAMs run on ``clk_core`` and are time-shared in a
+fixed pattern. The ``clk_core`` edge that coincides with a ``clk_fab`` edge
+takes a search write, and the ``clk_core`` edge in the middle of a
+``clk_fab`` cycle takes a fabric read, whose address comes straight from the
+``clk_fab`` request register. The search delivers two taps, one word, every
+two cycles, which is exactly the write rate that the pattern gives.
+
+``clk_core`` logic tells the two edges apart by sampling a ``clk_fab`` toggle
+flop, a timed path, so the pattern is right after any reset. The read word is
+registered on ``clk_core`` beside the SRAMs and passes to the ``clk_fab``
+read-data register on the next ``clk_fab`` edge (see SRAM timing). A read
+never waits, and its data appears two ``clk_fab`` cycles after the request.
+
+Commands, slot control and results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The command unit decodes the command words (see Commands in the interface
+specification) and hands each accepted descriptor to its bank with a
+one-cycle ``slot_valid``. Close round becomes a ``slot_cancel`` pulse to
+every bank. A ``clk_smp`` reset, seen through the ``clk_core`` side's
+synchronizer, becomes a ``slot_abort`` pulse to every bank. Both inputs are
+registered at the bank's pins.
+
+The bank alone decides how a slot ends, and it reports the outcome with
+``end_valid`` and ``end_status``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - The bank decides it when
+     - Result that the top issues
+   * - window delivered
+     - the search has taken the 64th tap
+     - the search's result, status 0 to 2
+   * - missed
+     - a group later than the start group arrives first, or ``slot_cancel``
+       arrives while the slot is armed
+     - status 3
+   * - aborted
+     - ``slot_abort`` arrives while the slot is armed or folding, or the
+       broadcast tags show a gap during the fold
+     - status 4
+
+The top issues a slot's result only from this status. Because the decision
+is taken in one place in one cycle, a close round that meets the start group
+gives exactly one result. A gap in the tags can only follow a ``clk_smp``
+reset or a FIFO overflow, and a fold across it would be meaningless.
+
+Each open round is answered with a status-6 result whose timestamp gives the
+tag of the first group passed to the banks after the command (see Time base
+in the interface specification). The MAC learns from it where the time base
+stands, so it can choose start groups and estimates. Results enter a
+4-entry queue ahead of ``res_*``.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring enters at ``ring_in_*``, passes the top's node and the nodes of banks
+0 to 3, and leaves at ``ring_out_*``. Each node forwards a frame one
+``clk_ring`` cycle later. A frame is addressed by hop count, which each node
+decrements, so the four identical banks need no identity pins. The registers
+live on ``clk_core`` and are reached through a request and acknowledge
+crossing that holds the data until it is acknowledged. A pending request
+opens the clock gate in front of its register, so an access to an idle bank
+completes. The code is copied into the circular register when a slot is
+armed, and the search takes THRESHOLD and SCALE with a window's first tap, so
+a setting written during a slot applies to the next one. Frames and
+registers are specified in Register ring in the interface specification.
+
+Latency
+-------
+
+The interface specification (Latency) bounds a slot's result latency at
+162 + 8,128/LANES ``clk_core`` cycles without contention. The budget below
+counts the steps after the slot's last sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``clk_core`` cycles
+   * - port register, FIFO write, pointer synchronizer, read
+     - 6
+   * - broadcast pipeline and bank input register
+     - 3
+   * - fold drain
+     - 4
+   * - correlation
+     - 8,128/LANES
+   * - last pass's taps into the search
+     - LANES
+   * - magnitude pipeline
+     - 4
+   * - leading-edge scan, back from the peak over at most 64 taps
+     - 64
+   * - interpolation
+     - 10
+   * - resolution, 16 candidates
+     - 16
+   * - result register
+     - 2
+   * - total
+     - 109 + LANES + 8,128/LANES
+
+At 32 lanes the total is 395 cycles against the required 416, which leaves
+21 cycles. At 16 lanes it would be 633 against 670.
+
+When several banks finish together, the search takes their windows one at a
+time. It is busy with one window for 64 tap transfers, 4 cycles of magnitude
+pipeline, up to 64 cycles of scan, 10 of interpolation, 16 of resolution and
+2 for the result register, which is 160 cycles. The grant passes to the next
+bank through the pin flops at both ends of the window bus in 4 more. The 164
+cycles fit within the 180 that the interface specification allows for each
+further window, and the rest is left to the search's control.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Used for
+   * - ``clk_core``
+     - system PLL
+     - 7.1428
+     - everything in the top and the banks that the other clocks do not
+   * - ``clk_fab``
+     - the same PLL divided by two, phase-aligned, on its own port
+     - 14.2856
+     - the fabric port's registers at the top's boundary
+   * - ``clk_smp``
+     - receiver front end, asynchronous
+     - 8.0128
+     - the ingress write side
+   * - ``clk_ring``
+     - asynchronous
+     - 40.0
+     - the ring nodes of the top and every bank
+
+The constraints create ``clk_fab`` with twice the period of ``clk_core`` and
+the same rising edge at time zero, and the paths between the two are timed
+both ways with no exception.
+
+Root clock gates (``rsp_clock_gate``) stop the clock where nothing works
+between rounds. The wrapper instantiates sg13g2_slgcp_1 by hand, because the
+Liberty marks it dont_use, and ``scan_en`` drives its test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Open while
+   * - each bank, at its ``clk_core`` port
+     - ``clk_core``
+     - from a slot's arming until its window is taken, or while a ring
+       request is pending
+   * - search root
+     - ``clk_core``
+     - a bank requests the window bus, the search works on a window, or a
+       ring request is pending
+   * - ingress write side
+     - ``clk_smp``
+     - the run level is high
+   * - command unit, result queue, profile control (one each)
+     - ``clk_core``
+     - a command, result, search write or fabric request is in progress
+
+Each bank's slot register, state control and ring request flop stay on the
+ungated branch, as do the ingress's tag counter and pointers.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` skew is at most 0.6 ns over every register and SRAM clock pin of
+both levels, timed flat at both corners, and against the ``clk_fab``
+registers. Insertion delay is at most 5.1 ns and is aimed at about 3 ns.
+``clk_core`` and ``clk_fab`` share no tree, and 5% OCV costs 0.05 times their
+summed insertion on every path between them. That is 0.30 ns at 3 ns a tree
+and 0.51 ns at 5.1 ns.
+
+The SRAM clock pins are balanced with the registers. An SRAM may be clocked
+early only by what the measured register spread leaves of the 0.6 ns, and none
+of the SRAM paths below needs it. Gated and ungated branches part at the
+roots, so the tree must balance them within the same target. The bank's tree
+is built first. The top then balances its own registers against the arrival at
+each bank's clock pin plus the insertion inside the bank, read from the bank's
+timing view. The ``clk_fab`` tree is small and is padded to the ``clk_core``
+insertion.
+
+SRAM timing
+~~~~~~~~~~~
+
+The fold reads a phase SRAM and captures DOUT on the next ``clk_core`` edge.
+The period less 3% setup uncertainty leaves 6.93 ns, and DOUT takes
+5.32 x 1.05 = 5.59 ns at the slow corner with derate. The remaining 1.34 ns
+covers the capture flop's setup time (about 0.2 ns) and the clock spread
+between the SRAM and the flop, so no logic may stand in front of that flop.
+The expected slack at slow is about 0.9 ns, and sign-off timing at slow gives
+the figure.
+
+A profile read is launched on the ``clk_core`` edge in the middle of a
+``clk_fab`` cycle, 7.14 ns before the next ``clk_fab`` edge. Less the
+``clk_fab`` setup uncertainty (0.43 ns) and the OCV cost of the two trees
+(0.30 ns at 3 ns insertion), 6.41 ns remain. DOUT takes 5.3 x 1.05 = 5.57 ns,
+and the 0.84 ns left is about 0.1 ns short of a 4:1 select, about 800 um of
+route to the fabric port and the setup time (0.3 ns short at 5.1 ns
+insertion). The selected word is therefore registered on ``clk_core`` beside
+the SRAMs, within the same budget as the fold's capture. The ``clk_fab``
+register then takes it from a flop, with most of the 6.41 ns to spare.
+
+The SRAMs' address and data inputs need about 0.9 ns of hold at slow, while
+the flops that drive them share their clock and give only their clock-to-Q
+delay. One delay cell a pin (sg13g2_dlygate4sd3_1, 16.3 um2) meets it. The
+bank has 50 driven inputs on each of its four SRAMs, 200 cells or about 1% of
+its cell area. The top has 75 on each, 300 cells or about 2%.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - What crosses
+     - Scheme
+   * - ``clk_smp`` to ``clk_core``
+     - groups, tags, write pointer
+     - 8-entry FIFO, Gray pointer through ``rsp_sync``, entries read under
+       the synchronized pointer
+   * - ``clk_core`` to ``clk_smp``
+     - run level, read pointer
+     - ``rsp_sync`` on the level, Gray pointer through ``rsp_sync``
+   * - ``clk_ring`` and ``clk_core``, both ways, in the top and each bank
+     - register requests and answers
+     - request and acknowledge through ``rsp_sync``, data held until
+       acknowledged
+   * - ``clk_core`` and ``clk_fab``
+     - fabric requests, read words, toggle flop
+     - synchronous and timed both ways, no synchronizer
+   * - reset ports into each clock that takes them
+     - ``rst_*_n``
+     - ``rsp_reset_sync``, asserted at once, released after two edges
+
+Each asynchronous path is bounded by set_max_delay of one ``clk_core`` period
+with set_false_path -hold. The delay bound keeps the bits of a Gray pointer
+or a held word from arriving a cycle apart, and hold has no meaning between
+asynchronous clocks.
+
+Modes
+~~~~~
+
+The modes are ``func`` and ``shift``, each with its own constraints. In
+shift, ``scan_en`` and ``scan_mode`` are 1 and every clock port runs at
+25 MHz from the tester, in phase. The clock gates are forced on through
+their test enable, and each synchronized reset follows its port, so the
+tester controls every reset directly. Every port has 16 ns in and out in
+shift.
+
+Resets
+------
+
+Each clock has its own active-low reset port. A reset is asserted
+asynchronously and released through ``rsp_reset_sync`` in every clock domain
+and every level that takes it. The banks take ``rst_core_n`` and
+``rst_ring_n`` raw and synchronize them themselves.
+
+A reset must be held for three periods of the slowest clock that synchronizes
+it. Every synchronizer then samples it low on at least two edges, even when
+the first edge falls in the metastability window of the asynchronous
+assertion, and every pipeline and handshake of that domain clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronized by
+     - Slowest period (ns)
+     - Minimum length
+   * - ``rst_core_n``
+     - ``clk_core``, ``clk_smp``, ``clk_fab``, ``clk_ring``
+     - 40.0
+     - 120 ns
+   * - ``rst_smp_n``
+     - ``clk_smp``, ``clk_core``
+     - 8.0128
+     - 25 ns (24.04 rounded up)
+   * - ``rst_fab_n``
+     - ``clk_fab``
+     - 14.2856
+     - 43 ns (42.86 rounded up)
+   * - ``rst_ring_n``
+     - ``clk_ring``
+     - 40.0
+     - 120 ns
+
+``rst_core_n`` is long because the ring nodes must see it, to answer that
+the core side gives no acknowledge and to drop a request in flight. The
+ingress write side and the fabric port also take it, to clear the write
+pointer and to hold ``prf_ready`` low.
+
+Flops that feed an SRAM or another clock domain that may still be running
+take their reset synchronously, from the synchronizer of their own domain,
+or hold data with no reset at all. Examples are the SRAM address, data and
+enable flops, the FIFO's Gray pointers, the ``clk_fab`` request register and
+the profile read word. An asynchronous reset edge then never changes an SRAM
+pin or a crossing's data in the middle of a cycle.
+
+No port accepts a transfer while the logic behind it is in reset.
+``cmd_ready`` and ``prf_ready`` are driven low from the synchronized resets,
+samples are dropped and ring bytes ignored. What each reset does alone is
+given in the interface specification (What each reset does alone).
+
+Idle power
+----------
+
+Between rounds every clock keeps running, but only these toggle:
+
+- the clock trees up to the root gates,
+- the ungated branches, which are the tag counter, the FIFO pointers and
+  their synchronizers, each bank's slot register, state control and ring
+  request flop, the reset synchronizers and the gate enables,
+- the ring nodes on ``clk_ring``,
+- the fabric port on ``clk_fab``.
+
+The ungated flops must stay at a few hundred in all. Idle power must be at
+most 15% of full load, which is all four banks on one slot each, counting
+standard cells only. The idle-ratio script measures it with the activity of
+the testbench's sustained workload run.
+
+Scan
+----
+
+Every flop is a scan flop. Flops are swapped after the floorplan and stitched
+by location after global placement, by the project's own database script.
+Each bank has four chains. The top has 16, and chain 4b + i runs through top
+flops, bank b's chain i and more top flops, between ``scan_in`` and
+``scan_out`` on the south edge. Each ``scan_out`` is gated by ``scan_en``.
+
+A lockup latch (sg13g2_dllrq_1) stands at each point where a chain changes
+clock domain or crosses a partition edge. No chain ends on a synchronizer's
+first stage, so that a first stage's output never leaves its synchronizer
+for a lockup latch, a partition edge or a port.
+
+Floorplans
+----------
+
+Utilization is the area of a level's standard cells and SRAMs over its core
+area less the hardened partitions, measured after global placement of the
+scan netlist by the utilization script. The sizes below are estimates, at
+about 20 um2 a cell, and the script's figures are in the run records in
+runs/.
+
+Bank
+~~~~
+
+The bank is a 2:1 landscape outline at 52%. Its content is 16,000 cells of
+about 20 um2 (320,000 um2) and four SRAMs of 702.83 x 136.97 um
+(385,000 um2), 705,000 um2 in all. At 52% that needs 1,356,000 um2, so a
+core of h x 2h with h = 823 um, about 1,650 x 825 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Place
+   * - phase SRAMs
+     - two rows of two along the south edge, all mirrored (MX) so that their
+       pins face north
+   * - lower row's fold datapath
+     - a channel of about 60 um between the rows
+   * - upper row's fold datapath
+     - just north of the upper row
+   * - correlator lanes, window store, slot control, ring node
+     - the north part
+   * - every port
+     - centered on the north edge
+
+Two SRAMs side by side with 40 um between them take 1,446 um of the 1,647 um
+width. The two rows and the channel take 334 um of the 823 um height.
+
+Top
+~~~
+
+The top is a 1.6:1 landscape outline at a 54% target, with the banks in a
+2x2. The two northern banks are mirrored (MX), so every bank's port edge
+faces a central east-west band. A 40 um plain channel separates the western
+banks from the eastern ones. The banks are placed in ring order, bank 0
+southwest, bank 1 northwest, bank 2 northeast and bank 3 southeast, so the
+ring runs round the 2x2 from the south edge back to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the band
+     - Contents
+   * - west end
+     - ingress FIFO, beside the sample pins
+   * - middle
+     - command unit, first-path search, result queue, ring head
+   * - east end
+     - the profile SRAMs (784.48 x 118.78 um) in a 2x2, the lower row
+       mirrored (MX) and the upper row not, so that all pins face a channel
+       between the rows that holds the profile control, beside the fabric
+       and MAC pins
+
+These rules fix the top's own area. With bank cores of h x 2h and a channel
+c, the top is 4h + c wide and (4h + c)/1.6 high, so the area left after the
+four banks is 2h^2 + 5hc + c^2/1.6. That is at least one bank's core, 2h^2.
+A bank at 52% holds its content in 1/0.52 of that content's area, so the
+top's utilization can be at most 52% times the ratio of the top's content to
+a bank's. At the estimates the top holds 280,000 um2 of cells and
+373,000 um2 of SRAM, 653,000 um2 against the bank's 705,000 um2, a ratio of
+0.93. That gives 48% with no channel and about 43% with 40 um channels
+(an outline of about 3,334 x 2,083 um and a band about 437 um high). The
+54% target would need the top's content to be at least 1.04 times a bank's.
+The outline keeps the 2x2, channel and aspect rules, and the top's
+utilization is reported as a miss with this cause.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and edge
+     - Pins
+     - Count
+   * - top, west
+     - samples, ``clk_smp``, ``rst_smp_n``
+     - 51
+   * - top, east
+     - commands, results, profile port, ``clk_core``, ``rst_core_n``,
+       ``clk_fab``, ``rst_fab_n``
+     - 181
+   * - top, south
+     - ring, scan, ``clk_ring``, ``rst_ring_n``
+     - 54
+   * - bank, north
+     - every port
+     - 205
+
+The banks block Metal1 to Metal5, so the shortest way from the south edge
+to the band is the channel between the southern banks, and the south pins
+sit at its foot. The west and east pins sit within the band's
+height, which gives the east edge a pitch of about 2.4 um.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Level
+     - Use
+   * - Metal1
+     - bank and top
+     - standard-cell rails
+   * - Metal5
+     - bank and top
+     - horizontal straps, which also cross the SRAMs' vertical Metal4
+       supply pins
+   * - TopMetal1
+     - bank and top
+     - vertical straps, which carry the bank's supply pins
+   * - TopMetal2
+     - top
+     - horizontal straps, joined to the banks' TopMetal1 pins by a macro
+       grid
+
+Static IR drop is at most 3% per rail in all. The top's drop at a bank's
+supply pins adds to the drop inside the bank, so the limit is shared as 1.5%
+in the bank and 1.5% at the top.
+
+Signals route on Metal1 to Metal5 at both levels. TopMetal1 and TopMetal2
+carry power only.
+
+Hold buffers
+------------
+
+Hold buffers, the buffer and delay cells that hold repair adds, are at most
+10% of each level's standard-cell area. The gated and ungated branches part
+at the roots, so hold is expected to fail at the fast corner on the
+crossings below. The hold-buffer script reports the area in these classes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Paths
+   * - SRAM pins
+     - flops into SRAM address, data and enable pins
+   * - sample broadcast
+     - ingress read side to the banks' ``bc_*`` pins
+   * - window buses
+     - the banks' ``win_*`` pins to the search, and the grant back
+   * - fabric crossing
+     - ``clk_core`` and ``clk_fab``, both ways
+   * - scan hops
+     - chain hops between partitions and domains, through lockup latches
+   * - other
+     - every other path
+
+Figures from runs
+-----------------
+
+The figures below come only from runs, and the run records in runs/ give
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+   * - ``rsp_bank`` cells at 16 and 32 lanes, window store choice
+     - trial synthesis
+   * - cell counts, slack, hold, utilization
+     - each level's flow run and its sign-off
+   * - skew and insertion, flat at slow and fast
+     - skew script
+   * - hold-buffer area by class
+     - hold-buffer script
+   * - idle ratio
+     - idle-ratio script on the workload run's activity
+   * - slot latency and lanes
+     - the testbench's workload run
