@@ -518,11 +518,13 @@ bytes.
      - register value after the access, least significant byte first (0 for
        status 1 and 2)
 
-Each node forwards an answer unchanged, one clk_ring cycle later. A node that
-receives a request with hop count zero takes it, performs the access and then
-sends its answer as six bytes on consecutive cycles. A node that receives a
-request with a non-zero hop count forwards it one cycle later with the count
-decremented. The top is hop 0 and bank b is hop b+1; a request with a hop
+Each node registers its input and its output, so it forwards a byte two
+clk_ring cycles after it receives it. A node forwards an answer unchanged. A
+node that receives a request with hop count zero takes it, performs the
+access and then sends its answer as six bytes on consecutive cycles. A node
+that receives a request with a non-zero hop count forwards it with the count
+decremented. A node that is busy with its own access drops any frame that
+reaches it. The top is hop 0 and bank b is hop b+1; a request with a hop
 count of 5 or more leaves ``ring_out_*`` as a request with the count reduced
 by 5.
 
@@ -546,8 +548,9 @@ the next; the ring carries one frame at a time.
 The registers live on ``clk_core`` and are reached through a
 request-and-acknowledge crossing that holds the data until it is
 acknowledged. A pending request opens the clock gate in front of its
-register, so an access to an idle bank completes. An access takes at most
-12 clk_ring cycles from the request's last byte to the answer's first byte.
+register, so an access to an idle bank completes. A node sends the first byte of its answer at most 12 clk_ring cycles after
+it receives the request's last byte, and every node between it and
+``ring_out_*`` adds two cycles.
 A write to a read-only register changes nothing and is answered with status
 0.
 
