@@ -1,0 +1,36 @@
+# Bismuth-RSP build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+BUILD := build
+THREADS := 6
+
+# Run a stage again only when the content of its inputs or settings changed,
+# or when one of its outputs is missing. The hash of the inputs is stored
+# beside the stage's outputs.
+# $(call content_stage,TARGET,STAMP,INPUT FILES,SETTINGS,OUTPUTS)
+define content_stage
+	@mkdir -p $(dir $(2))
+	@hash=$$({ sha256sum $(3); echo "$(4)"; } | sha256sum | cut -c1-64); \
+	if [ -f $(2) ] && [ "$$(cat $(2))" = "$$hash" ] && ls $(5) > /dev/null 2>&1; then \
+	  echo "$(1): inputs unchanged, kept"; \
+	else \
+	  rm -f $(2); \
+	  echo "$(1): running"; \
+	  $(MAKE) --no-print-directory $(1)-run; \
+	  echo "$$hash" > $(2); \
+	  echo "$(1): done"; \
+	fi
+endef
+
+.PHONY: help
+help:
+	@echo "Targets: synth-bank count-bank place-bank ci-bank equiv-bank abstract-bank early-bank"
+
+include $(sort $(wildcard tools/*.mk))

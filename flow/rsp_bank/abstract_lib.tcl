@@ -1,0 +1,17 @@
+# Bank timing view at one corner
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set corner $::env(CORNER)
+set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set sram [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+
+# Load this corner alone, so that no arc takes another corner's delays
+read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
+read_liberty $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram.lib
+read_db $::env(ODB)
+read_sdc $::env(ABSTRACT_DIR)/rsp_bank_views.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name rsp_bank_$corner -cell_name rsp_bank $::env(ABSTRACT_DIR)/rsp_bank_$corner.lib
+puts "abstract: wrote $::env(ABSTRACT_DIR)/rsp_bank_$corner.lib"

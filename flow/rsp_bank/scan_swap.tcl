@@ -1,0 +1,2 @@
+# Bank scan swap
+source $::env(REPOSITORY_DIR)/flow/scan/swap.tcl
