@@ -1,0 +1,52 @@
+# rsp_top scan shift constraints
+
+set shift_period 40.0
+
+# Clocks
+# Every clock port takes the tester's 25 MHz clock in phase, so the domains are synchronous here.
+foreach clock {clk_core clk_fab clk_smp clk_ring} {
+  create_clock -name $clock -period $shift_period [get_ports $clock]
+  set_clock_uncertainty -setup [expr {0.03 * $shift_period}] [get_clocks $clock]
+  set_clock_uncertainty -hold 0.05 [get_clocks $clock]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Test controls
+# Shift holds every scan flop on its scan input, forces the clock gates open and lets each
+# synchronized reset follow its port.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Ports by clock
+# The tester drives and samples every port within 16 ns of the edge.
+set port_clocks {
+  clk_smp  {smp_valid smp_data[*] rst_smp_n}
+  clk_core {cmd_valid cmd_data[*] res_ready rst_core_n scan_in[*]}
+  clk_fab  {prf_valid prf_addr[*] rst_fab_n}
+  clk_ring {ring_in_valid ring_in_data[*] rst_ring_n}
+}
+foreach {clock names} $port_clocks {
+  set_input_delay {*}[at_mean_arrival $clock] -max 16.0 [get_ports $names]
+  set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $names]
+}
+
+set output_clocks {
+  clk_core {cmd_ready res_valid res_data[*] scan_out[*]}
+  clk_fab  {prf_ready prf_rvalid prf_rdata[*]}
+  clk_ring {ring_out_valid ring_out_data[*]}
+}
+foreach {clock names} $output_clocks {
+  set_output_delay {*}[at_mean_arrival $clock] -max 16.0 [get_ports $names]
+  set_output_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $names]
+}

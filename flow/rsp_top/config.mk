@@ -1,0 +1,77 @@
+# rsp_top flow settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW_DIR := $(PROJECT_DIR)/flow/rsp_top
+
+# Design
+export DESIGN_NAME = rsp_top
+export DESIGN_NICKNAME = rsp_top
+export PLATFORM = ihp-sg13g2
+
+# Sources and constraints
+# The bank's sources are read for its ports only, since it stays a black box.
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/rsp_pkg.sv \
+  $(filter-out $(PROJECT_DIR)/rtl/rsp_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = rsp_bank
+export SDC_FILE = $(PROJECT_DIR)/constraints/rsp_top.func.sdc
+export TOP_FUNC_SDC = $(PROJECT_DIR)/constraints/rsp_top.func.sdc
+export TOP_SHIFT_SDC = $(PROJECT_DIR)/constraints/rsp_top.shift.sdc
+
+# Hardened bank and profile SRAMs
+export BANK_ABSTRACT_DIR ?= $(PROJECT_DIR)/build/rsp_bank/abstract
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PROFILE_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(BANK_ABSTRACT_DIR)/rsp_bank.lef $(SRAM_DIR)/lef/$(PROFILE_SRAM).lef
+# Synthesis can run before the bank's views exist, with the bank as a black box.
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(PROFILE_SRAM)_slow_1p08V_125C.lib $(wildcard $(BANK_ABSTRACT_DIR)/rsp_bank_slow.lib)
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(PROFILE_SRAM)_fast_1p32V_m55C.lib $(wildcard $(BANK_ABSTRACT_DIR)/rsp_bank_fast.lib)
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Floorplan
+# The outline follows from the bank's abstract: two banks and a channel wide, 1.6:1.
+export BANK_CHANNEL = 40
+export TOP_ASPECT_RATIO = 1.6
+export CORE_MARGIN = 20.16
+export TARGET_UTILIZATION = 54
+export HARDENED_BLOCKS = rsp_bank
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_replace.tcl
+export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
+
+# Macro placement
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 20 20
+export PROFILE_CHANNEL = 100
+export PROFILE_EAST_GAP = 60
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
+
+# Power grid
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export PDN_LAYERS = Metal1 Metal5 TopMetal1 TopMetal2
+
+# Pins
+export PINS_WEST = smp_valid smp_data* clk_smp rst_smp_n
+export PINS_EAST = cmd_* res_* prf_* clk_core rst_core_n clk_fab rst_fab_n
+export PINS_SOUTH = ring_* clk_ring rst_ring_n scan_*
+export PINS_NORTH =
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2 Metal4
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# Scan
+export SCAN_CHAINS = 16
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+
+# Placement
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_place.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,3 @@
+# Top scan swap
+
+source [file join [file dirname [info script]] .. scan swap.tcl]
