@@ -621,13 +621,14 @@ A slot's result latency runs from the rising ``clk_smp`` edge that takes the
 slot's last sample at ``smp_*`` to the rising ``clk_core`` edge after which
 ``res_valid`` is high with that result. With no other slot contending for
 the search and ``res_ready`` high, it is at most 162 + 8,128/LANES cycles of
-``clk_core`` (416 at 32 lanes).
+``clk_core``, which is 670 at the design's 16 lanes.
 
 When several banks finish at once, the search takes their windows one at a
 time, in the round-robin order of the bank numbers after the last bank
-served. Each further window adds at most 180 cycles, so the k-th of four
-results that end together comes at most 416 + 180 (k - 1) cycles after the
-last sample.
+served. A bank's window store holds one pass, so a bank that waits for the
+search computes its last two passes only after it is granted. Each further
+window therefore adds at most 450 cycles, and the k-th of four results that
+end together comes at most 670 + 450 (k - 1) cycles after the last sample.
 
 Where requests meet
 -------------------
@@ -755,7 +756,7 @@ high, and holds it until it has taken that bank's 64th tap. A bank
 drives ``win_valid`` high for one cycle per tap, only while it sees the
 grant, and the search takes every tap on which ``win_valid`` is high. The
 bank offers the taps of one pass as soon as the pass ends, while the next
-pass runs. At 32 lanes, pass 0 gives taps 0, 1, 4, 5, ... 60, 61 in this
-order and pass 1 gives 2, 3, 6, 7, ... 62, 63, so taps 2w and 2w+1 always
-arrive on consecutive transfers. The bank sends ``end_valid`` with status 0
-after its 64th tap, and returns to idle.
+pass runs. With ``LANES`` at 16, pass p (0 to 3) gives taps p, p+4, p+8,
+... p+60 in this order. At 32 lanes, pass 0 would give taps 0, 1, 4, 5, ...
+60, 61 and pass 1 taps 2, 3, 6, 7, ... 62, 63. The bank sends ``end_valid``
+with status 0 after its 64th tap, and returns to idle.

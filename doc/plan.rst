@@ -53,8 +53,8 @@ on the 16 taps of one sample phase, so ``LANES`` is 16 or 32. 48 lanes lie
 within the accepted range of 16 to 48, but they need two passes for 64 taps,
 as 32 do, so they buy no speed. The first synthesis counts ``rsp_bank`` at 16
 and at 32 lanes, and ``LANES`` is set to the value whose bank is nearer 16,000
-cells. It is 32. The counts at both values are in the record of the trial
-synthesis run in runs/.
+cells. It is 16. The trial synthesis counted 14,112 cells at 16 lanes and
+23,096 at 32, as its record in runs/ shows.
 
 Data flow
 ---------
@@ -293,16 +293,18 @@ counts the steps after the slot's last sample.
    * - total
      - 109 + LANES + 8,128/LANES
 
-At 32 lanes the total is 395 cycles against the required 416, which leaves
-21 cycles. At 16 lanes it would be 633 against 670.
+At the design's 16 lanes the total is 633 cycles against the required 670,
+which leaves 37 cycles. At 32 lanes it would be 395 against 416.
 
 When several banks finish together, the search takes their windows one at a
-time. It is busy with one window for 64 tap transfers, 4 cycles of magnitude
-pipeline, up to 64 cycles of scan, 10 of interpolation, 16 of resolution and
-2 for the result register, which is 160 cycles. The grant passes to the next
-bank through the pin flops at both ends of the window bus in 4 more. The 164
-cycles fit within the 180 that the interface specification allows for each
-further window, and the rest is left to the search's control.
+time. A bank's window store holds one pass of 16 taps, so a bank that waits
+for the search has its first pass in the store and its second in the lanes,
+and computes the last two passes only once it is granted. From the grant the
+window then takes about 20 cycles for the first two passes' taps, two passes
+of 133 cycles, 20 for the last taps and about 100 for the magnitude
+pipeline, scan, interpolation, resolution and result register, which is
+about 410 cycles. The interface specification allows 450 for each further
+window.
 
 Clocks
 ------

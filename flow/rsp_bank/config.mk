@@ -43,3 +43,13 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Floorplan targets, read by the floorplan check
+export TARGET_UTILIZATION = 52
+export PDN_LAYERS = Metal1 Metal5 TopMetal1
+export PINS_NORTH = *
+export PINS_WEST =
+export PINS_EAST =
+export PINS_SOUTH =
+export SCAN_CHAINS = 4
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
