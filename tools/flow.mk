@@ -151,3 +151,13 @@ abstract-bank-run:
 # Sign-off's early checks on the placed DEF
 early-bank: place-bank
 	$(SIGNOFF) run signoff/rsp_bank.toml --early $(BANK_DIR)/rsp_bank_placed.def
+
+# Floorplan and scan targets of the globally placed bank
+BANK_VARS := $(BANK_WORK)/objects/ihp-sg13g2/rsp_bank/base/vars.sh
+
+.PHONY: check-floorplan-bank
+check-floorplan-bank: place-global-bank
+	$(BANK_ORFS) vars > /dev/null
+	set -a; source <(grep -E '^export [A-Za-z_][A-Za-z0-9_]*="[^"]*"$$' $(BANK_VARS)); set +a; \
+	  PLACED_DEF=$(abspath $(BANK_DIR))/3_3_place_gp.def \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl
