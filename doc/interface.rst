@@ -431,9 +431,9 @@ the one in the bank's code registers when the slot is armed.
 First-path search
 ~~~~~~~~~~~~~~~~~
 
-With |x| the absolute value and all shifts arithmetic:
+With abs(x) the absolute value and all shifts arithmetic:
 
-1. magnitude: mag[tau] = (max(|I|, |Q|) + (min(|I|, |Q|) >> 1)) >> 5, an
+1. magnitude: mag[tau] = (max(abs(I), abs(Q)) + (min(abs(I), abs(Q)) >> 1)) >> 5, an
    18-bit unsigned value;
 2. noise floor: noise = (sum of the 64 magnitudes) >> 6;
 3. threshold: thr = min(262143, (noise * THRESHOLD) >> 3), with THRESHOLD
@@ -449,7 +449,7 @@ With |x| the absolute value and all shifts arithmetic:
 
 6. position in the symbol: A = (128 w0 + a) mod 65,024;
 7. slot-boundary resolution: with g = A >> 9, m is the value of 0 to 15 that
-   gives the least |e - (g + 127 m)|, the lowest such m on a tie;
+   gives the least abs(e - (g + 127 m)), the lowest such m on a tie;
 8. timestamp: (512 T_S + 65,024 m + A) mod 2^40, where T_S is the full
    31-bit tag of the start group;
 9. power: mag[P] >> 7;

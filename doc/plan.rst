@@ -130,25 +130,26 @@ also feeds the correlator.
 Correlation
 ~~~~~~~~~~~
 
-The window is defined in the interface specification (Correlation). At 32
-lanes the lanes form two groups (g = 0, 1) and a window takes two passes
-(p = 0, 1). Lane j (0 to 15) of group g computes tap tau = 4j + 2p + g in pass
-p.
+The window is defined in the interface specification (Correlation). At the
+design's 16 lanes the lanes form one group and a window takes four passes
+(p = 0 to 3). Lane j (0 to 15) computes tap tau = 4j + p in pass p. At 32
+lanes two groups (g = 0, 1) would share two passes, with tau = 4j + 2p + g.
 
-With L = (w0 + 2p + g) mod 508 and q0 = L div 4, the sample that tap tau
-takes with chip k is (L + 4(j + k)) mod 508. Because 508 = 4 x 127, that
-sample lies in phase SRAM L mod 4 at row (q0 + j + k) mod 127. In cycle t of
-a pass (t = 0 to 126), group g reads row (q0 + t) mod 127 of phase SRAM
-L mod 4 through port A, and every lane of the group takes that word. Lane j
-then needs the chip with j + k = t modulo 127, which is chip (t - j) mod 127.
-One 127-chip circular code register, copied from the code registers when the
-slot is armed and rotated by one chip a cycle, gives each lane its chip from a
-fixed position. The two groups' values of L differ by one, so they always
-read different phase SRAMs.
+With L = (w0 + p) mod 508 and q0 = L div 4, the sample that lane j takes
+with chip k is (L + 4(j + k)) mod 508. Because 508 = 4 x 127, that sample
+lies in phase SRAM L mod 4 at row (q0 + j + k) mod 127. In cycle t of a pass
+(t = 0 to 126), the lanes read row (q0 + t) mod 127 of phase SRAM L mod 4
+through port A, and every lane takes that word. Lane j then needs the chip
+with j + k = t modulo 127, which is chip (t - j) mod 127. One 127-chip
+circular code register, copied from the code registers when the slot is armed
+and rotated by one chip a cycle, gives each lane its chip from a fixed
+position, and is back at its start after each pass. The chip and the sample
+are combined into a signed term in one cycle and added in the next, because
+the code register drives every lane.
 
-A pass takes 127 cycles, and 64 taps take 64/LANES passes, so a window takes
-8,128/LANES cycles (254 at 32 lanes). At 16 lanes the one group computes
-tap 4j + p in pass p = 0 to 3.
+A pass takes 127 cycles plus a few of pipeline fill, and 64 taps take
+64/LANES passes, so a window takes about 8,128/LANES cycles (508 at 16
+lanes).
 
 A chip is -1, 0 or +1, so each lane adds, subtracts or holds. A folded
 sample is at most 32,768 in magnitude, and 127 terms give at most 4,161,536,
@@ -161,12 +162,13 @@ Window store
 The lanes restart at every pass, so the taps of a finished pass move into a
 window store and are offered on the window bus while the next pass runs. Only
 the last pass's taps, still in the lane sums, remain when the correlation
-ends. The bank keeps its window until the search has taken the 64th tap, and
-only then ends the slot. At 32 lanes the store holds the 32 taps of pass 0 at
-46 bits each. It can be built from flops, or from rows 128 to 255 of the phase
-SRAMs, which the fold leaves free, written through port B, which is idle
-during correlation. The trial synthesis picks the smaller, and its record in
-runs/ says which.
+ends. If the store still holds a pass when the next one ends, the lanes keep
+their sums and the correlator waits. The bank keeps its window until the
+search has taken the 64th tap, and only then ends the slot. The store holds
+the 16 taps of one pass at 46 bits each, in flops. Rows 128 to 255 of the
+phase SRAMs, which the fold leaves free, could hold the taps instead through
+the idle port B, but the flops need no second read path into the lanes'
+output and cost about 740 flops a bank.
 
 First-path search
 ~~~~~~~~~~~~~~~~~
@@ -176,7 +178,8 @@ interface specification) and takes one tap per cycle. For each tap it forms
 the 18-bit magnitude, keeps the 64 magnitudes by lag, sums the noise floor and
 tracks the peak with a one-cycle 18-bit compare and select. It then scans back
 from the peak for the leading edge with the same loop, interpolates the
-threshold crossing with a serial divider (a 7-bit quotient) and resolves the
+threshold crossing with a serial divider (an 8-bit quotient, 0 to 128) and
+resolves the
 slot boundary. Resolution tests one of the 16 candidates per cycle with an
 11-bit modulo subtract, compare and select. The peak and leading-edge compares
 and the resolution step must each close within one ``clk_core`` period, and
@@ -192,8 +195,11 @@ Responder r's 32 words lie in SRAM r div 8 at rows 32(r mod 8) to
 fixed pattern. The ``clk_core`` edge that coincides with a ``clk_fab`` edge
 takes a search write, and the ``clk_core`` edge in the middle of a
 ``clk_fab`` cycle takes a fabric read, whose address comes straight from the
-``clk_fab`` request register. The search delivers two taps, one word, every
-two cycles, which is exactly the write rate that the pattern gives.
+``clk_fab`` request register. At 16 lanes taps 2w and 2w+1 arrive in
+different passes, so the search writes each tap as one half of its word
+under the SRAM's bit mask. A pass's 16 taps arrive on consecutive cycles and
+leave at one write every two cycles, so the search queues up to ten of them,
+and the queue is empty long before the result is formed.
 
 ``clk_core`` logic tells the two edges apart by sampling a ``clk_fab`` toggle
 flop, a timed path, so the pattern is right after any reset. The read word is
