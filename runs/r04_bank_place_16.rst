@@ -34,5 +34,5 @@ ring crossings sit 3.2 ns inside their one-period bounds.
 Open: the channel between the two SRAM rows holds placement blockages that
 the macro placer set from the halos, so the lower row's fold registers sit in
 the gap between the SRAM columns instead of in the channel the plan gives
-them. Routing (issue of the next pass) will show whether the channel must be
+them. Routing will show whether the channel must be
 opened. Hold is not repaired at this stage.
