@@ -134,7 +134,7 @@ equiv-bank: place-global-bank
 # Abstract for the top: LEF and one Liberty view a corner, each in its own session
 abstract-bank: place-bank
 	$(call content_stage,abstract-bank,$(BANK_DIR)/abstract.hash,$(BANK_DIR)/place_detail.hash $(BANK_SDC) tools/flow.mk \
-	  flow/rsp_bank/abstract_lef.tcl flow/rsp_bank/abstract_lib.tcl,,$(addprefix $(BANK_DIR)/abstract/,rsp_bank.lef rsp_bank_slow.lib rsp_bank_fast.lib))
+	  flow/rsp_bank/abstract_lef.tcl flow/rsp_bank/abstract_lib.tcl,,$(addprefix $(BANK_DIR)/abstract/,rsp_bank.lef rsp_bank_slow.lib rsp_bank_typ.lib rsp_bank_fast.lib))
 
 abstract-bank-run:
 	rm -rf $(BANK_DIR)/abstract
@@ -142,15 +142,15 @@ abstract-bank-run:
 	sed '/set_driving_cell/d' $(BANK_SDC) > $(BANK_DIR)/abstract/rsp_bank_views.sdc
 	ODB=$(BANK_RESULTS)/3_place.odb ABSTRACT_DIR=$(abspath $(BANK_DIR))/abstract \
 	  $(call bank_laypnr,flow/rsp_bank/abstract_lef.tcl,$(BANK_DIR)/abstract/lef.log)
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  ODB=$(BANK_RESULTS)/3_place.odb ABSTRACT_DIR=$(abspath $(BANK_DIR))/abstract CORNER=$$corner SIGNOFF_MODE=func \
 	    $(call bank_laypnr,flow/rsp_bank/abstract_lib.tcl,$(BANK_DIR)/abstract/$$corner.log); \
 	done
-	ls -l $(BANK_DIR)/abstract/rsp_bank.lef $(BANK_DIR)/abstract/rsp_bank_slow.lib $(BANK_DIR)/abstract/rsp_bank_fast.lib
+	ls -l $(addprefix $(BANK_DIR)/abstract/,rsp_bank.lef rsp_bank_slow.lib rsp_bank_typ.lib rsp_bank_fast.lib)
 
-# Sign-off's early checks on the placed DEF
-early-bank: place-bank
-	$(SIGNOFF) run signoff/rsp_bank.toml --early $(BANK_DIR)/rsp_bank_placed.def
+# Sign-off's early checks on the globally placed DEF, the stage that CI reaches
+early-bank: place-global-bank
+	$(SIGNOFF) run signoff/rsp_bank.toml --early $(BANK_DIR)/3_3_place_gp.def
 
 # Floorplan and scan targets of the globally placed bank
 BANK_VARS := $(BANK_WORK)/objects/ihp-sg13g2/rsp_bank/base/vars.sh
