@@ -29,8 +29,12 @@ define content_stage
 	fi
 endef
 
-.PHONY: help
+.PHONY: help ci
 help:
-	@echo "Targets: synth-bank count-bank place-bank ci-bank equiv-bank abstract-bank early-bank"
+	@echo "Targets: ci synth-bank count-bank place-bank ci-bank equiv-bank check-floorplan-bank abstract-bank early-bank synth-top place-top early-top"
+
+# Checks that run on every landing
+ci:
+	bash scripts/ci.sh
 
 include $(sort $(wildcard tools/*.mk))

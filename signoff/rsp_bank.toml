@@ -29,6 +29,8 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -19,3 +19,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "rsp_bank"
+lef = "build/rsp_bank/abstract/rsp_bank.lef"
+lib = { slow = "build/rsp_bank/abstract/rsp_bank_slow.lib", typical = "build/rsp_bank/abstract/rsp_bank_typ.lib", fast = "build/rsp_bank/abstract/rsp_bank_fast.lib" }

@@ -2,8 +2,8 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner $::env(CORNER)
-set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set sram [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 
 # Load this corner alone, so that no arc takes another corner's delays
 read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
