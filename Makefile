@@ -38,3 +38,4 @@ ci:
 	bash scripts/ci.sh
 
 include $(sort $(wildcard tools/*.mk))
+-include scripts/checks.mk
