@@ -1,0 +1,143 @@
+# Project checks: flat timing, clock skew, hold buffers, utilization
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_THREADS := 2
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECK_BANK_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+CHECK_PROFILE_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Libraries and views
+CHECK_LIBS_SLOW := $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(CHECK_SRAM_DIR)/lib/$(CHECK_BANK_SRAM)_slow_1p08V_125C.lib $(CHECK_SRAM_DIR)/lib/$(CHECK_PROFILE_SRAM)_slow_1p08V_125C.lib
+CHECK_LIBS_FAST := $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(CHECK_SRAM_DIR)/lib/$(CHECK_BANK_SRAM)_fast_1p32V_m55C.lib $(CHECK_SRAM_DIR)/lib/$(CHECK_PROFILE_SRAM)_fast_1p32V_m55C.lib
+CHECK_BANK_ABSTRACT ?= $(BUILD)/rsp_bank/abstract/rsp_bank.lef
+CHECK_CELL_LEFS := $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef
+CHECK_BANK_LEFS := $(CHECK_CELL_LEFS) $(CHECK_SRAM_DIR)/lef/$(CHECK_BANK_SRAM).lef
+CHECK_TOP_LEFS := $(CHECK_CELL_LEFS) $(CHECK_SRAM_DIR)/lef/$(CHECK_PROFILE_SRAM).lef $(CHECK_BANK_ABSTRACT)
+CHECK_SDC_FUNC := constraints/rsp_top.func.sdc
+CHECK_SDC_SHIFT := constraints/rsp_top.shift.sdc
+
+# Each level's databases, latest stage first
+CHECK_TOP_RESULTS ?= $(BUILD)/rsp_top/flow/results/ihp-sg13g2/rsp_top/base
+CHECK_BANK_SIGNOFF ?= $(BUILD)/signoff-bank
+CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff-top
+CHECK_BANK_DEFS ?= $(BUILD)/rsp_bank/final.def $(BUILD)/rsp_bank/4_cts.def $(BUILD)/rsp_bank/3_place.def
+CHECK_TOP_DEFS ?= $(BUILD)/rsp_top/final.def $(CHECK_TOP_RESULTS)/4_cts.def $(CHECK_TOP_RESULTS)/3_place.def
+CHECK_BANK_GLOBAL ?= $(BUILD)/rsp_bank/3_3_place_gp.def
+CHECK_TOP_GLOBAL ?= $(CHECK_TOP_RESULTS)/3_3_place_gp.def
+
+# Stage of a DEF by its name
+def_stage = $(if $(filter final.def,$(notdir $(1))),routed,$(if $(filter 4_cts.def,$(notdir $(1))),cts,placed))
+
+# A whole sign-off run's netlist and parasitics, where all three exist
+signoff_files = $(addprefix $(1)/,layout/final.v parasitics/slow.spef parasitics/fast.spef)
+signoff_ready = $(if $(filter 3,$(words $(wildcard $(call signoff_files,$(1))))),signoff)
+
+CHECK_BANK_DEF := $(firstword $(wildcard $(CHECK_BANK_DEFS)) $(lastword $(CHECK_BANK_DEFS)))
+CHECK_TOP_DEF := $(firstword $(wildcard $(CHECK_TOP_DEFS)) $(lastword $(CHECK_TOP_DEFS)))
+CHECK_BANK_KIND := $(or $(call signoff_ready,$(CHECK_BANK_SIGNOFF)),$(call def_stage,$(CHECK_BANK_DEF)))
+CHECK_TOP_KIND := $(or $(call signoff_ready,$(CHECK_TOP_SIGNOFF)),$(call def_stage,$(CHECK_TOP_DEF)))
+CHECK_BANK_VIEW_INPUTS := $(if $(filter signoff,$(CHECK_BANK_KIND)),$(call signoff_files,$(CHECK_BANK_SIGNOFF)),$(wildcard $(CHECK_BANK_DEF) $(CHECK_BANK_LEFS)))
+CHECK_TOP_VIEW_INPUTS := $(if $(filter signoff,$(CHECK_TOP_KIND)),$(call signoff_files,$(CHECK_TOP_SIGNOFF)),$(wildcard $(CHECK_TOP_DEF) $(CHECK_TOP_LEFS)))
+
+CHECK_ENV = CHECK_DIR=$(CHECK_DIR) CHECK_THREADS=$(CHECK_THREADS) \
+  SDC_FUNC=$(CHECK_SDC_FUNC) SDC_SHIFT=$(CHECK_SDC_SHIFT) \
+  LIBS_SLOW="$(CHECK_LIBS_SLOW)" LIBS_FAST="$(CHECK_LIBS_FAST)" \
+  BANK_LEFS="$(CHECK_BANK_LEFS)" TOP_LEFS="$(CHECK_TOP_LEFS)" \
+  BANK_DEF=$(CHECK_BANK_DEF) TOP_DEF=$(CHECK_TOP_DEF) \
+  BANK_GLOBAL_DEF=$(CHECK_BANK_GLOBAL) TOP_GLOBAL_DEF=$(CHECK_TOP_GLOBAL)
+
+# Netlist and parasitics of one level, linked from sign-off or estimated from a DEF
+# A level without a DEF gets no view, and the checks that read it fail.
+# $(call check_view,LEVEL,KIND,SIGNOFF_DIR,DEF,LEFS)
+define check_view
+	@rm -rf $(CHECK_DIR)/views/$(1)
+	@mkdir -p $(CHECK_DIR)/views/$(1)
+	@echo "$(1): $(2) view"
+	@if [ "$(2)" = signoff ]; then \
+	  ln -s $(abspath $(3))/layout/final.v $(CHECK_DIR)/views/$(1)/netlist.v; \
+	  for corner in slow fast; do ln -s $(abspath $(3))/parasitics/$$corner.spef $(CHECK_DIR)/views/$(1)/$$corner.spef; done; \
+	  echo "signed-off $(abspath $(3)), extracted parasitics" > $(CHECK_DIR)/views/$(1)/source.txt; \
+	elif [ ! -f "$(4)" ]; then \
+	  echo "no DEF at $(4)" > $(CHECK_DIR)/views/$(1)/source.txt; \
+	else \
+	  FLAT_SESSION=view VIEW_DIR=$(CHECK_DIR)/views/$(1) LEVEL_DEF=$(4) LEVEL_STAGE=$(2) LEVEL_LEFS="$(5)" \
+	    LEVEL_LIBS="$(CHECK_LIBS_SLOW)" RC_FILE=$(CHECK_PLATFORM)/setRC.tcl \
+	    openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECK_DIR)/views/$(1).log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/views/$(1).log; exit 1; }; \
+	fi
+	@cat $(CHECK_DIR)/views/$(1)/source.txt
+endef
+
+# Run one check script, and show the verdict of a run that is kept
+# A missing input is left out of the hash, so that the script runs and reports it.
+# $(call check_stage,TARGET,SCRIPT,INPUTS)
+define check_stage
+	$(call content_stage,$(1),$(CHECK_DIR)/$(basename $(notdir $(2))).hash,$(2) $(3) scripts/checks.mk,threads=$(CHECK_THREADS),$(CHECK_DIR)/$(basename $(notdir $(2))).log)
+	@grep -h "^CHECK " $(CHECK_DIR)/$(basename $(notdir $(2))).log | sed "s/^/$(1): /"
+endef
+
+define check_run
+	@mkdir -p $(CHECK_DIR)
+	@echo "$(1): $(CHECK_THREADS) threads, log in $(CHECK_DIR)/$(basename $(notdir $(1))).log"
+	@$(CHECK_ENV) tclsh $(1) 2>&1 | tee $(CHECK_DIR)/$(basename $(notdir $(1))).log
+endef
+
+.PHONY: checks flat-timing flat-timing-run clock-skew clock-skew-run hold-buffers hold-buffers-run \
+  utilization utilization-run check-views check-view-bank check-view-bank-run check-view-top check-view-top-run
+
+check-views: check-view-bank check-view-top
+
+check-view-bank:
+	$(call content_stage,check-view-bank,$(CHECK_DIR)/views/rsp_bank.hash,$(CHECK_BANK_VIEW_INPUTS) scripts/flat_timing.tcl,$(CHECK_BANK_KIND),$(addprefix $(CHECK_DIR)/views/rsp_bank/,netlist.v slow.spef fast.spef source.txt))
+
+check-view-bank-run:
+	$(call check_view,rsp_bank,$(CHECK_BANK_KIND),$(CHECK_BANK_SIGNOFF),$(CHECK_BANK_DEF),$(CHECK_BANK_LEFS))
+
+check-view-top:
+	$(call content_stage,check-view-top,$(CHECK_DIR)/views/rsp_top.hash,$(CHECK_TOP_VIEW_INPUTS) scripts/flat_timing.tcl,$(CHECK_TOP_KIND),$(addprefix $(CHECK_DIR)/views/rsp_top/,netlist.v slow.spef fast.spef source.txt))
+
+check-view-top-run:
+	$(call check_view,rsp_top,$(CHECK_TOP_KIND),$(CHECK_TOP_SIGNOFF),$(CHECK_TOP_DEF),$(CHECK_TOP_LEFS))
+
+CHECK_FLAT_INPUTS = $(CHECK_DIR)/views/rsp_bank.hash $(CHECK_DIR)/views/rsp_top.hash \
+  $(CHECK_SDC_FUNC) $(CHECK_SDC_SHIFT) $(CHECK_LIBS_SLOW) $(CHECK_LIBS_FAST)
+
+# Flat setup and hold in both modes at both corners
+flat-timing: check-views
+	$(call check_stage,flat-timing,scripts/flat_timing.tcl,$(CHECK_FLAT_INPUTS))
+
+flat-timing-run:
+	$(call check_run,scripts/flat_timing.tcl)
+
+# clk_core skew and insertion over both levels, flat
+clock-skew: check-views
+	$(call check_stage,clock-skew,scripts/clock_skew.tcl,$(CHECK_FLAT_INPUTS) scripts/flat_timing.tcl)
+
+clock-skew-run:
+	$(call check_run,scripts/clock_skew.tcl)
+
+# Hold-buffer area of each level by crossing class
+hold-buffers:
+	$(call check_stage,hold-buffers,scripts/hold_buffers.tcl,$(wildcard $(CHECK_BANK_DEF) $(CHECK_TOP_DEF) $(CHECK_BANK_LEFS) $(CHECK_TOP_LEFS)) $(CHECK_SDC_FUNC) $(CHECK_LIBS_SLOW))
+
+hold-buffers-run:
+	$(call check_run,scripts/hold_buffers.tcl)
+
+# Utilization of each level after global placement
+utilization:
+	$(call check_stage,utilization,scripts/utilization.tcl,$(wildcard $(CHECK_BANK_GLOBAL) $(CHECK_TOP_GLOBAL) $(CHECK_BANK_LEFS) $(CHECK_TOP_LEFS)))
+
+utilization-run:
+	$(call check_run,scripts/utilization.tcl)
+
+# Every check, each run to its verdict even after an earlier one fails
+checks:
+	@failed=""; \
+	for check in flat-timing clock-skew hold-buffers utilization; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "checks: failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
