@@ -79,6 +79,7 @@
   "bench": {
     "top": "rsp_tb",
     "files": [
+      "tb/rsp_tb_pkg.sv",
       "tb/rsp_tb.sv"
     ],
     "inc": [],
@@ -87,7 +88,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=workload +seed=2",
+      "+test=vectors",
+      "+test=reset_alone",
+      "+test=reset_min",
+      "+test=backpressure",
+      "+test=profile",
+      "+test=ring",
+      "+test=timebase",
+      "+test=commands",
+      "+test=contention",
+      "+test=fifo_reset"
     ],
     "timescale": "1ns/1ps"
   },
@@ -95,7 +107,8 @@
   "model": "model/rsp_model.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "rsp_bank"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

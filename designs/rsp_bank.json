@@ -59,6 +59,7 @@
       "rtl/rsp_profile.sv",
       "rtl/rsp_top_registers.sv",
       "rtl/rsp_top.sv",
+      "tb/rsp_tb_pkg.sv",
       "tb/rsp_tb.sv"
     ],
     "inc": [],
@@ -68,7 +69,18 @@
     "seconds": 40,
     "instance": "dut.g_bank[0].u_bank",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=workload +seed=2",
+      "+test=vectors",
+      "+test=reset_alone",
+      "+test=reset_min",
+      "+test=backpressure",
+      "+test=profile",
+      "+test=ring",
+      "+test=timebase",
+      "+test=commands",
+      "+test=contention",
+      "+test=fifo_reset"
     ],
     "timescale": "1ns/1ps"
   },

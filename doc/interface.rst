@@ -100,9 +100,29 @@ What each reset does alone
 
 No port accepts a transfer while the logic behind it is in reset:
 ``cmd_ready`` and ``prf_ready`` are low, samples at ``smp_*`` are dropped and
-bytes at ``ring_in_*`` are ignored. The first transfer is accepted in the
-first cycle after the reset's effect has ended, and you may offer it in that
-cycle.
+bytes at ``ring_in_*`` are ignored. You may offer a transfer during the
+reset; it is accepted at the latest at the edge given below, counted from
+the rising edge of the reset port (or of the later of two reset ports).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Resets that hold it
+     - Accepted at the latest at
+   * - ``cmd_*``
+     - ``rst_core_n``
+     - the 4th ``clk_core`` edge
+   * - ``cmd_*``
+     - ``rst_smp_n``
+     - the 7th ``clk_core`` edge, because the ``clk_core`` side learns of the
+       ``clk_smp`` reset through two synchronizers in a row
+   * - ``prf_*``
+     - ``rst_fab_n``, ``rst_core_n``
+     - the 4th ``clk_fab`` edge
+   * - ``ring_in_*``
+     - ``rst_ring_n``
+     - the 4th ``clk_ring`` edge
 
 Top ports
 ---------
@@ -343,7 +363,15 @@ a field is out of range. Otherwise the command unit hands it to its bank as
 soon as that bank is idle and the bank's previous result has entered the
 result queue; until then ``cmd_ready`` stays low, so a descriptor for a busy
 bank waits and blocks the words behind it. A descriptor for an idle bank is
-handed over within 4 cycles of its second word.
+handed over within 4 cycles of its second word. A bank is idle from the cycle
+in which its previous slot's result is offered at ``res_*``, or earlier.
+
+A group reaches the banks 9 to 12 ``clk_core`` cycles after the ``clk_smp``
+edge that samples it at ``smp_*``. A slot whose second word is accepted at
+least 6 ``clk_core`` cycles before the ``clk_smp`` edge that samples its start
+group, for a bank that is idle then, therefore always folds. A slot that is
+armed more than 24 ``clk_smp`` cycles after that edge is always missed, and
+between the two either outcome can occur.
 
 A handed-over slot is armed. The bank starts folding at the group whose tag
 ends in S. If the bank sees a later group first (S lies in the past, by at
@@ -487,11 +515,13 @@ A read request is taken at every rising ``clk_fab`` edge at which
 ``prf_valid`` and ``prf_ready`` are high; reads never wait. Its data appears
 with ``prf_rvalid`` after the second following ``clk_fab`` edge, so a
 request at edge n gives data in the cycle after edge n+2, and one read per
-``clk_fab`` cycle is sustained. A read that meets a search write of the same
-word returns either the old or the new word, never a mix of the two; a read
-requested after the slot's result has been taken at ``res_*`` returns the
-new word. Words that were never written read as undefined; no reset clears
-the store.
+``clk_fab`` cycle is sustained. The search writes each tap whole, as one
+half of its word, and the two taps of a word in different passes. A read
+that meets the search's writes to the same word therefore returns, in each
+half, either the old or the new tap, never a mix of the two within a half. A
+read requested after the slot's result has been taken at ``res_*`` returns
+the new word. Words that were never written read as undefined; no reset
+clears the store.
 
 Register ring
 -------------
@@ -639,7 +669,7 @@ Where requests meet
    * - Case
      - Outcome
    * - A fabric read meets a search write of the same word
-     - the old or the new word, whole (see Profile store)
+     - in each half, the old or the new tap, whole (see Profile store)
    * - Four banks finish in the same cycle
      - windows are taken one at a time in round-robin order; results leave
        in that order (see Latency)
