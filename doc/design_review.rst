@@ -50,14 +50,14 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
      - Settings apply only between slots, with the code copied at arming.
        While the core side is in reset it gives no acknowledge, and the
        answer says so.
-     - ``ring``, ``resets_alone``
+     - ``ring``, ``reset_alone``
    * - DR-5
      - A reset of one FIFO side cleared only its own pointer, so the other
        side passed up to 15 stale groups into an armed bank.
      - serious
      - Either reset clears both pointers. A ``clk_smp`` reset closes the
        round and aborts every armed or folding slot.
-     - ``resets_alone``, ``smp_reset``
+     - ``reset_alone``, ``fifo_reset``
    * - DR-6
      - After ``rst_core_n`` alone, the core-side phase flop could restart on
        the wrong edge, and every fabric read then returned the previous
@@ -71,7 +71,7 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
        was in reset.
      - serious
      - ``prf_ready`` is low while the core or fabric logic is in reset.
-     - ``profile``, ``resets_alone``
+     - ``profile``, ``reset_alone``
    * - DR-8
      - Profile DOUT with a 4:1 select and the route to a ``clk_fab``
        register missed setup by about 0.1 ns at 3 ns insertion, and by
@@ -110,8 +110,8 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
      - minor
      - A slot folds at most 1,024 symbols, and a larger descriptor is
        rejected.
-     - ``vectors`` (1,024 full-scale symbols), ``commands`` (1,025
-       rejected)
+     - ``commands`` (1,024 full-scale symbols against the model, and a
+       descriptor of 1,025 rejected)
    * - DR-13
      - With the bank settings ungated and the top's MAC-side logic on the
        main clock, about 18% of the flops clock between rounds, which spends
@@ -148,7 +148,7 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
      - serious
      - Flops that feed an SRAM or another running domain reset
        synchronously or hold data with no reset.
-     - ``resets_min`` (resets in each cycle of a transfer), ``profile``
+     - ``reset_min`` (resets in each cycle of a transfer), ``profile``
        (core reset on each edge during reads)
    * - DR-18
      - The MAC had no way to learn the time base in which it gives start
