@@ -87,7 +87,8 @@
   "spec": "doc/plan.rst",
   "model": "model/rsp_model.py",
   "macros": [
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
