@@ -13,7 +13,8 @@ TOP_RTL := $(sort $(wildcard rtl/*.sv))
 TOP_SDC := constraints/rsp_top.func.sdc constraints/rsp_top.shift.sdc
 TOP_BANK_VIEWS := $(BANK_ABSTRACT_DIR)/rsp_bank.lef $(BANK_ABSTRACT_DIR)/rsp_bank_slow.lib $(BANK_ABSTRACT_DIR)/rsp_bank_fast.lib
 TOP_BANK_LIBS = $(wildcard $(BANK_ABSTRACT_DIR)/rsp_bank_slow.lib $(BANK_ABSTRACT_DIR)/rsp_bank_fast.lib)
-TOP_FLOW_SCRIPTS := $(sort $(wildcard flow/rsp_top/*.tcl flow/scan/*))
+TOP_PLACE_SCRIPTS := outline scan_replace tracks macro_place tapcell pdn pins scan_stitch repair_place report_place stage_def picture
+TOP_FLOW_SCRIPTS := $(patsubst %,flow/rsp_top/%.tcl,$(TOP_PLACE_SCRIPTS)) $(sort $(wildcard flow/scan/*))
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(shell command -v laypnr)
@@ -66,3 +67,63 @@ check-floorplan-top:
 # Sign-off's early checks on the synthesized netlist, with the bank as a black box
 early-top: synth-top
 	signoff run signoff/rsp_top.toml --early $(TOP_NETLIST)
+
+# rsp_top clock tree, routing and finishing
+# Each stage hashes the stamp of the one before it, so a changed input reruns every later stage.
+
+TOP_REPORT = $(TOP_ENV); RESULTS_DIR=$(TOP_RESULTS)
+
+# The bank's layout joins the GDS once its routed views exist; until then the merge leaves it empty.
+TOP_BANK_GDS = $(wildcard $(BANK_ABSTRACT_DIR)/rsp_bank.gds)
+TOP_GDS_EMPTY = $(if $(TOP_BANK_GDS),,GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|rsp_bank')
+
+.PHONY: cts-top cts-top-run grt-top grt-top-run route-top route-top-run final-top final-top-run signoff-top
+
+cts-top: place-top
+	$(call content_stage,cts-top,$(TOP_DIR)/cts.sha256,$(TOP_DIR)/place.sha256 $(TOP_SDC) flow/rsp_top/config.mk tools/top.mk flow/rsp_top/cts_repair.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/4_cts.odb)
+
+cts-top-run:
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) SYNTH_NETLIST_FILES=$(TOP_NETLIST) do-cts 2>&1 | tee $(TOP_DIR)/cts.log
+	for mode in func shift; do for corner in slow fast; do \
+	  $(TOP_REPORT) STAGE_CORNER=$$corner STAGE_DB=$(TOP_RESULTS)/4_cts.odb STAGE_PARASITICS=placement STAGE_MODE=$$mode \
+	    $(TOP_PNR) flow/rsp_top/report_stage.tcl; \
+	done; done | tee $(TOP_DIR)/cts_report.txt
+
+grt-top: cts-top
+	$(call content_stage,grt-top,$(TOP_DIR)/grt.sha256,$(TOP_DIR)/cts.sha256 flow/rsp_top/fastroute.tcl flow/rsp_top/bank_antennas.tcl flow/rsp_top/repair_antennas.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/5_1_grt.odb)
+
+grt-top-run:
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) SYNTH_NETLIST_FILES=$(TOP_NETLIST) do-5_1_grt 2>&1 | tee $(TOP_DIR)/grt.log
+	for mode in func shift; do for corner in slow fast; do \
+	  $(TOP_REPORT) STAGE_CORNER=$$corner STAGE_DB=$(TOP_RESULTS)/5_1_grt.odb STAGE_PARASITICS=global_routing STAGE_MODE=$$mode \
+	    $(TOP_PNR) flow/rsp_top/report_stage.tcl; \
+	done; done | tee $(TOP_DIR)/grt_report.txt
+
+route-top: grt-top
+	$(call content_stage,route-top,$(TOP_DIR)/route.sha256,$(TOP_DIR)/grt.sha256 flow/rsp_top/route_repair.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/5_route.odb)
+
+route-top-run:
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) SYNTH_NETLIST_FILES=$(TOP_NETLIST) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc 2>&1 | tee $(TOP_DIR)/route.log
+
+# The final DEF and the merged GDS are what sign-off reads.
+final-top: route-top
+	$(call content_stage,final-top,$(TOP_DIR)/final.sha256,$(TOP_DIR)/route.sha256 $(TOP_BANK_GDS) flow/rsp_top/picture.tcl,threads=$(TOP_THREADS),$(TOP_DIR)/final.def $(TOP_DIR)/final.gds)
+
+final-top-run:
+	rm -f $(TOP_RESULTS)/6_* $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+	$(TOP_ORFS) SYNTH_NETLIST_FILES=$(TOP_NETLIST) do-finish 2>&1 | tee $(TOP_DIR)/finish.log
+	$(TOP_ORFS) SYNTH_NETLIST_FILES=$(TOP_NETLIST) $(TOP_GDS_EMPTY) do-gds 2>&1 | tee $(TOP_DIR)/gds.log
+	cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final.gds
+	for mode in func shift; do for corner in slow fast; do \
+	  $(TOP_REPORT) STAGE_CORNER=$$corner STAGE_DB=$(TOP_RESULTS)/6_final.odb STAGE_PARASITICS=extraction STAGE_MODE=$$mode \
+	    $(TOP_PNR) flow/rsp_top/report_stage.tcl; \
+	done; done | tee $(TOP_DIR)/final_report.txt
+	$(TOP_ENV); PLACED_DEF=$(CURDIR)/$(TOP_DIR)/final.def PICTURE=$(CURDIR)/runs/rsp_top_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/rsp_top/picture.tcl > $(TOP_DIR)/picture_routed.log 2>&1
+
+signoff-top: final-top
+	signoff run signoff/rsp_top.toml -j $(TOP_THREADS) --out build/signoff-top
