@@ -109,6 +109,10 @@ set_max_delay -ignore_clock_latency $core_period -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Scan hops
+# Each bank gates its scan_out with scan_en, so the pins are 0 here. The bank's functional
+# views give them no timing arcs, which would leave the lockup latches behind them unconstrained.
+set_case_analysis 0 [get_pins {g_bank*/scan_out*}]
+
 # Scan enable is 0 here, so the hops from the lockup latches between clock domains carry
 # no data; they are bounded like the other crossings. The latches exist once the chains are stitched.
 set lockups [get_cells -quiet -filter "ref_name == sg13g2_dllrq_1" scan_*lockup_*]

@@ -50,3 +50,14 @@ foreach {clock names} $output_clocks {
   set_output_delay {*}[at_mean_arrival $clock] -max 16.0 [get_ports $names]
   set_output_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $names]
 }
+
+# Functional crossings
+# Shift holds every scan flop on its scan input, so the data pins behind the functional
+# crossings carry nothing here. Their hold between clocks that are asynchronous in functional
+# operation is not checked. Setup keeps its bound, and the scan hops between the domains
+# pass the scan inputs and lockup latches, which keep every check.
+set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdf*" *]
+set data_pins [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+foreach {from to} {clk_smp clk_core clk_core clk_smp clk_ring clk_core clk_core clk_ring} {
+  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to] -through $data_pins
+}

@@ -1,8 +1,11 @@
 include = "signoff/rsp_top.limits.toml"
 design = "design.json"
 
+# clk_fab is clk_core divided by two from the same PLL, with rising edges aligned.
+related_clocks = [["clk_core", "clk_fab"]]
+
 [files]
-synth = "build/synth/rsp_top/rsp_top.v"
+synth = "build/rsp_top/synth/1_2_yosys.v"
 def = "build/rsp_top/final.def"
 gds = "build/rsp_top/final.gds"
 
@@ -23,4 +26,66 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "rsp_bank"
 lef = "build/rsp_bank/abstract/rsp_bank.lef"
+gds = "build/rsp_bank/abstract/rsp_bank.gds"
 lib = { slow = "build/rsp_bank/abstract/rsp_bank_slow.lib", typical = "build/rsp_bank/abstract/rsp_bank_typ.lib", fast = "build/rsp_bank/abstract/rsp_bank_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops, chains and lockup latches are built in the placed database, which rewires scan_in from the banks into the chains; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_*lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a scan chain changes clock or enters and leaves a bank"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_write.write_pointer_gray", "u_ingress.u_read.read_pointer_gray", "u_ingress.u_write.overflow_gray"]
+reason = "the sample FIFO's Gray-coded pointers and overflow count, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command.running"]
+reason = "the round-open level enters clk_smp through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.core_ready"]
+reason = "the ring node's request and acknowledge handshake between clk_ring and clk_core, and the core side's ready level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_write.storage"]
+to = ["u_broadcast.first_data", "u_broadcast.first_tag"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_write", "u_ring_node.access_write_data", "u_ring_node.access_address"]
+reason = "a ring request's address, direction and data, held from the request until its acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_value", "u_ring_node.read_exists"]
+to = ["u_ring_node.ring_out_data", "u_ring_node.answer_status"]
+reason = "a read answer, held on clk_core until the synchronized acknowledge lets clk_ring take it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+to = ["g_bank[*].u_bank.rst_core_n", "g_bank[*].u_bank.rst_ring_n"]
+reason = "the banks take the raw resets and release them through their own reset synchronizers, which the bank's own run checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_smp_n", "rst_fab_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously and released through a two-flop reset synchronizer in every domain that takes it"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_bank_lockup_*_in"]
+to = ["g_bank[*].u_bank.scan_in"]
+reason = "scan hops into the banks through lockup latches; a bank reads scan_in only while scan_en is 1, which is 0 in this mode"

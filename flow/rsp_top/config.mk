@@ -43,8 +43,11 @@ export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 # Macro placement
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 20 20
-export PROFILE_CHANNEL = 100
-export PROFILE_EAST_GAP = 60
+export PROFILE_CHANNEL = 140
+export PROFILE_EAST_GAP = 20
+# The gap between the SRAM columns lies over the eastern banks' pins, so that their buses
+# reach the band vertically between the SRAMs, which block Metal2 to Metal4.
+export PROFILE_COLUMN_GAP = 200
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 
 # Power grid
@@ -75,3 +78,28 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_place.tcl
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Clock tree
+# Clusters of eight keep every tree net within the library's fanout limit of 8.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
+# Sign-off times setup on maximum RC, 12% above the flow's extraction, which cost the profile
+# SRAMs' data inputs 0.42 ns.
+export SETUP_SLACK_MARGIN = 0.45
+export SCAN_BUFFER_CELL = sg13g2_buf_4
+# clk_fab is padded at its port with this cell up to the clk_core insertion.
+export CLOCK_PAD_CELL = sg13g2_dlygate4sd1_1
+
+# Routing
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/bank_antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/repair_antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
+
+# Finishing
+# Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(PROFILE_SRAM).gds $(wildcard $(BANK_ABSTRACT_DIR)/rsp_bank.gds)

@@ -57,14 +57,13 @@ if {[llength $srams] != 4} {
 set sram_master [lindex $srams 0 2]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
-set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set band_middle [expr {($core_bottom + $core_top) / 2.0}]
 set east_edge [expr {$core_right - $::env(PROFILE_EAST_GAP)}]
 foreach entry $srams {
   lassign $entry index name
   set column [expr {$index % 2}]
   set north [expr {$index / 2}]
-  set x [expr {$east_edge - (2 - $column) * $sram_width - (1 - $column) * 2 * $halo}]
+  set x [expr {$east_edge - (2 - $column) * $sram_width - (1 - $column) * $::env(PROFILE_COLUMN_GAP)}]
   if {$north} {
     set y [expr {$band_middle + $::env(PROFILE_CHANNEL) / 2.0}]
     set orientation R0
