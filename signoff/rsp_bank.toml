@@ -40,3 +40,54 @@ name = ["ring_*"]
 modes = ["func"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are swapped in and stitched by location after the floorplan, and scan_en selects them"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock, open while the launching clock is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset port is released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in shift scan_mode bypasses the reset synchronizers, so every reset follows its port from the tester"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request"]
+reason = "ring request into clk_core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge", "u_ring_node.core_ready"]
+reason = "acknowledge and core state into clk_ring through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_data", "u_ring_node.request_write", "u_ring_node.request_address"]
+reason = "the request word is held on the ring side until the core side has seen the synchronized request and acknowledged it"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[allow]]
+what = "unread_input"
+names = ["slot_data[19]"]
+reason = "the top bit of the symbol count N only matters for N = 1,024, and the fold counts N - 1 in ten bits, so it never changes the count"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_value", "u_ring_node.read_exists"]
+reason = "the read word is captured before the acknowledge rises and held until the next request, and the ring side takes it only after the synchronized acknowledge"

@@ -9,9 +9,14 @@ set sram [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
 read_liberty $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram.lib
 read_db $::env(ODB)
+
+# Time the built tree on extracted wires
+set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_DIR)/rsp_bank_views.sdc
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 write_timing_model -library_name rsp_bank_$corner -cell_name rsp_bank $::env(ABSTRACT_DIR)/rsp_bank_$corner.lib
 puts "abstract: wrote $::env(ABSTRACT_DIR)/rsp_bank_$corner.lib"

@@ -17,7 +17,8 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 
-# Time placement and repair at the slow corner.
+# Time every stage at the slow and the fast corner, SRAMs included.
+export CORNERS = slow fast
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
@@ -33,6 +34,7 @@ export TAPCELL_TCL = $(BANK_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(BANK_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(BANK_FLOW_DIR)/tracks.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW_DIR)/scan_stitch.tcl
@@ -42,7 +44,6 @@ export IO_PLACER_V = Metal4
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Floorplan targets, read by the floorplan check
 export TARGET_UTILIZATION = 52
@@ -53,3 +54,22 @@ export PINS_EAST =
 export PINS_SOUTH =
 export SCAN_CHAINS = 4
 export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+
+# Clock tree
+# Leaves of eight at most keep to the library's fanout limit of 8.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
+export PRE_CTS_TCL = $(REPOSITORY_DIR)/tools/bank_estimates.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BANK_FLOW_DIR)/cts_repair.tcl
+export BANK_SDC_FILE = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 0.05
+# Hold into the SRAMs' address and data pins needs 0.1 ns in hand at sign-off.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+# Layer shares are set just before global routing, so that placement keeps the platform's.
+export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Plain fill cells only, because decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -97,7 +97,7 @@ export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/bank_antennas.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/repair_antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/top_route_repair.tcl
 
 # Finishing
 # Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells.
