@@ -21,7 +21,7 @@ BANK_RESULTS := $(BANK_WORK)/results/ihp-sg13g2/rsp_bank/base
 BANK_LOGS := $(BANK_WORK)/logs/ihp-sg13g2/rsp_bank/base
 
 # Settings of one stage in the layout settings file
-config_section = $$(awk '/^\# (Design|Floorplan|Placement)$$/ {s = substr($$0, 3)} s == "Design" || s == "$(1)"' $(BANK_CONFIG))
+config_section = $$(awk '/^\# (Design|Floorplan|Placement|Clock tree|Routing)$$/ {s = substr($$0, 3)} s == "Design" || s == "$(1)"' $(BANK_CONFIG))
 
 # The stock flow, with the synthesized netlist and laypnr in place of its own tools
 BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -37,7 +37,9 @@ export REPOSITORY_DIR := $(CURDIR)
 
 .PHONY: synth-bank synth-bank-run count-bank floorplan-bank floorplan-bank-run \
   place-global-bank place-global-bank-run place-bank place-detail-bank-run ci-bank \
-  check-bank equiv-bank abstract-bank abstract-bank-run early-bank
+  check-bank equiv-bank abstract-bank abstract-bank-run early-bank cts-bank cts-bank-run \
+  route-global-bank route-global-bank-run route-bank route-bank-run final-bank final-bank-run \
+  signoff-bank
 
 # Synthesis
 synth-bank:
@@ -62,7 +64,7 @@ count-bank: synth-bank
 floorplan-bank: synth-bank
 	$(call content_stage,floorplan-bank,$(BANK_DIR)/floorplan.hash,$(SYNTH_DIR)/rsp_bank.hash $(BANK_NETLIST) $(BANK_SDC) $(BANK_CONFIG) tools/flow.mk \
 	  flow/rsp_bank/floorplan.tcl flow/rsp_bank/scan_swap.tcl flow/scan/swap.tcl flow/rsp_bank/macros.tcl \
-	  flow/rsp_bank/tapcell.tcl flow/rsp_bank/pdn.tcl,$(call config_section,Floorplan),$(BANK_RESULTS)/2_floorplan.odb $(BANK_DIR)/2_floorplan.def)
+	  flow/rsp_bank/tapcell.tcl flow/rsp_bank/pdn.tcl flow/rsp_bank/tracks.tcl,$(call config_section,Floorplan),$(BANK_RESULTS)/2_floorplan.odb $(BANK_DIR)/2_floorplan.def)
 
 floorplan-bank-run:
 	rm -rf $(BANK_WORK) $(BANK_DIR)/*.def $(BANK_DIR)/place_global.hash $(BANK_DIR)/place_detail.hash
@@ -131,22 +133,91 @@ equiv-bank: place-global-bank
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml 2>&1 | tee $(EQ_DIR)/eqcheck.log
 	echo "equiv-bank: passed"
 
-# Abstract for the top: LEF and one Liberty view a corner, each in its own session
-abstract-bank: place-bank
-	$(call content_stage,abstract-bank,$(BANK_DIR)/abstract.hash,$(BANK_DIR)/place_detail.hash $(BANK_SDC) tools/flow.mk \
-	  flow/rsp_bank/abstract_lef.tcl flow/rsp_bank/abstract_lib.tcl,,$(addprefix $(BANK_DIR)/abstract/,rsp_bank.lef rsp_bank_slow.lib rsp_bank_typ.lib rsp_bank_fast.lib))
+# Timing, tree and area of a stage in both modes: $(call bank_report,ODB,STAGE,PARASITICS)
+bank_report = for mode in func shift; do \
+	  ODB=$(1) STAGE=$(2) PARASITICS=$(3) SIGNOFF_MODE=$$mode \
+	    $(call bank_laypnr,tools/bank_stage_report.tcl,$(BANK_DIR)/$(2)_$$mode.log); \
+	  grep -E '^(setup|hold|tree|cells|utilization)' $(BANK_DIR)/$(2)_$$mode.log; \
+	done
+
+# Clock tree, then setup and hold repair at both corners
+cts-bank: place-bank
+	$(call content_stage,cts-bank,$(BANK_DIR)/cts.hash,$(BANK_DIR)/place_detail.hash $(BANK_SDC) tools/flow.mk \
+	  flow/rsp_bank/cts_repair.tcl tools/bank_estimates.tcl tools/bank_stage_report.tcl,$(call config_section,Clock tree),$(BANK_RESULTS)/4_cts.odb $(BANK_DIR)/4_cts.def)
+
+cts-bank-run:
+	rm -f $(BANK_DIR)/route_global.hash $(BANK_DIR)/route.hash $(BANK_DIR)/final.hash $(BANK_DIR)/abstract.hash
+	$(BANK_ORFS) do-cts
+	ODB=$(BANK_RESULTS)/4_cts.odb DEF=$(abspath $(BANK_DIR))/4_cts.def \
+	  $(call bank_laypnr,flow/rsp_bank/write_def.tcl,$(BANK_DIR)/4_cts_def.log)
+	$(call bank_report,$(BANK_RESULTS)/4_cts.odb,4_cts,placement)
+
+# Global route with repair and antenna diodes; its congestion report stays in the flow's reports
+route-global-bank: cts-bank
+	$(call content_stage,route-global-bank,$(BANK_DIR)/route_global.hash,$(BANK_DIR)/cts.hash tools/flow.mk \
+	  flow/rsp_bank/global_route.tcl tools/bank_estimates.tcl,$(call config_section,Routing),$(BANK_RESULTS)/5_1_grt.odb $(BANK_DIR)/5_1_grt.def)
+
+route-global-bank-run:
+	rm -f $(BANK_DIR)/route.hash $(BANK_DIR)/final.hash $(BANK_DIR)/abstract.hash
+	$(BANK_ORFS) do-5_1_grt
+	ODB=$(BANK_RESULTS)/5_1_grt.odb DEF=$(abspath $(BANK_DIR))/5_1_grt.def \
+	  $(call bank_laypnr,flow/rsp_bank/write_def.tcl,$(BANK_DIR)/5_1_grt_def.log)
+	grep -E 'GRT-0(096|101|103|115|116|118|119)|[Oo]verflow' $(BANK_LOGS)/5_1_grt.log | tail -12
+	$(call bank_report,$(BANK_RESULTS)/5_1_grt.odb,5_1_grt,global_routing)
+
+# Detailed route and fill cells
+route-bank: route-global-bank
+	$(call content_stage,route-bank,$(BANK_DIR)/route.hash,$(BANK_DIR)/route_global.hash tools/flow.mk,$(call config_section,Routing),$(BANK_RESULTS)/5_route.odb $(BANK_DIR)/5_route.def)
+
+route-bank-run:
+	rm -f $(BANK_DIR)/final.hash $(BANK_DIR)/abstract.hash
+	$(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ODB=$(BANK_RESULTS)/5_2_route.odb DEF=$(abspath $(BANK_DIR))/5_2_route.def \
+	  $(call bank_laypnr,flow/rsp_bank/write_def.tcl,$(BANK_DIR)/5_2_route_def.log)
+	ODB=$(BANK_RESULTS)/5_route.odb DEF=$(abspath $(BANK_DIR))/5_route.def \
+	  $(call bank_laypnr,flow/rsp_bank/write_def.tcl,$(BANK_DIR)/5_route_def.log)
+	grep -E 'DRT-0199|[Nn]umber of violations|antenna' $(BANK_LOGS)/5_2_route.log | tail -8
+
+# Final database, DEF, netlist and GDS, timing on extracted wires, picture
+final-bank: route-bank
+	$(call content_stage,final-bank,$(BANK_DIR)/final.hash,$(BANK_DIR)/route.hash tools/flow.mk \
+	  flow/rsp_bank/image.tcl tools/bank_stage_report.tcl,,$(addprefix $(BANK_DIR)/,final.def final.gds final.v))
+
+final-bank-run:
+	rm -f $(BANK_DIR)/abstract.hash
+	$(BANK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(BANK_RESULTS)/6_final.def $(BANK_DIR)/final.def
+	cp $(BANK_RESULTS)/6_final.gds $(BANK_DIR)/final.gds
+	cp $(BANK_RESULTS)/6_final.v $(BANK_DIR)/final.v
+	$(call bank_report,$(BANK_RESULTS)/6_final.odb,6_final,extraction)
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(BANK_DIR))/final.def IMAGE=$(abspath runs/rsp_bank_routed.png) \
+	  $(OPENROAD) -exit -no_init flow/rsp_bank/image.tcl > $(BANK_DIR)/image_routed.log 2>&1
+
+# Views for the top: LEF, GDS and one Liberty view a corner, each in its own session.
+# The views' SDC has no driving cell and no case analysis, so the scan arcs of
+# the shift mode stand beside the functional ones.
+abstract-bank: final-bank
+	$(call content_stage,abstract-bank,$(BANK_DIR)/abstract.hash,$(BANK_DIR)/final.hash $(BANK_SDC) tools/flow.mk \
+	  flow/rsp_bank/abstract_lef.tcl flow/rsp_bank/abstract_lib.tcl,,$(addprefix $(BANK_DIR)/abstract/,rsp_bank.lef rsp_bank.gds rsp_bank_slow.lib rsp_bank_typ.lib rsp_bank_fast.lib))
 
 abstract-bank-run:
-	rm -rf $(BANK_DIR)/abstract
-	mkdir -p $(BANK_DIR)/abstract
-	sed '/set_driving_cell/d' $(BANK_SDC) > $(BANK_DIR)/abstract/rsp_bank_views.sdc
-	ODB=$(BANK_RESULTS)/3_place.odb ABSTRACT_DIR=$(abspath $(BANK_DIR))/abstract \
-	  $(call bank_laypnr,flow/rsp_bank/abstract_lef.tcl,$(BANK_DIR)/abstract/lef.log)
+	rm -rf $(BANK_DIR)/abstract.new
+	mkdir -p $(BANK_DIR)/abstract.new
+	sed -e '/set_driving_cell/d' -e '/set_case_analysis/d' $(BANK_SDC) > $(BANK_DIR)/abstract.new/rsp_bank_views.sdc
+	ODB=$(BANK_RESULTS)/6_final.odb ABSTRACT_DIR=$(abspath $(BANK_DIR))/abstract.new \
+	  $(call bank_laypnr,flow/rsp_bank/abstract_lef.tcl,$(BANK_DIR)/abstract.new/lef.log)
 	for corner in slow typ fast; do \
-	  ODB=$(BANK_RESULTS)/3_place.odb ABSTRACT_DIR=$(abspath $(BANK_DIR))/abstract CORNER=$$corner SIGNOFF_MODE=func \
-	    $(call bank_laypnr,flow/rsp_bank/abstract_lib.tcl,$(BANK_DIR)/abstract/$$corner.log); \
+	  ODB=$(BANK_RESULTS)/6_final.odb ABSTRACT_DIR=$(abspath $(BANK_DIR))/abstract.new CORNER=$$corner SIGNOFF_MODE=func \
+	    $(call bank_laypnr,flow/rsp_bank/abstract_lib.tcl,$(BANK_DIR)/abstract.new/$$corner.log); \
 	done
-	ls -l $(addprefix $(BANK_DIR)/abstract/,rsp_bank.lef rsp_bank_slow.lib rsp_bank_typ.lib rsp_bank_fast.lib)
+	cp $(BANK_DIR)/final.gds $(BANK_DIR)/abstract.new/rsp_bank.gds
+	rm -rf $(BANK_DIR)/abstract
+	mv $(BANK_DIR)/abstract.new $(BANK_DIR)/abstract
+	ls -l $(addprefix $(BANK_DIR)/abstract/,rsp_bank.lef rsp_bank.gds rsp_bank_slow.lib rsp_bank_typ.lib rsp_bank_fast.lib)
+
+# Whole sign-off of the routed bank
+signoff-bank: abstract-bank
+	$(SIGNOFF) run signoff/rsp_bank.toml -j $(THREADS) --out $(BUILD)/signoff-bank
 
 # Sign-off's early checks on the globally placed DEF, the stage that CI reaches
 early-bank: place-global-bank
