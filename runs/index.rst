@@ -21,11 +21,11 @@ corner with the functional constraints; hold is at the fast corner.
      - rsp_bank at 32 and 16 lanes
      - 2c8ddfe
      - synthesis
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 394,979 and 243,915
    * - R2
      - rsp_bank, 32 lanes
@@ -67,3 +67,83 @@ corner with the functional constraints; hold is at the fast corner.
      - not run
      - not run
      - 428,073
+   * - R10
+     - rsp_bank
+     - b8030fe
+     - clock tree and repair
+     - +0.821
+     - 0
+     - +0.097
+     -
+     -
+     - 383,165
+   * - R11
+     - rsp_bank
+     - b8030fe
+     - routed, filled, GDS and views
+     - +0.737
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 383,016
+   * - R12
+     - rsp_bank
+     - b8030fe
+     - whole sign-off (run 3): 27 checks pass; design, record fail
+     - +0.694
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 383,016
+   * - R13
+     - rsp_bank
+     - b8030fe
+     - whole sign-off: SIGNOFF PASS
+     - +0.694
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 383,016
+   * - R20
+     - rsp_top
+     - 95ac030
+     - clock trees and repair
+     - +0.137
+     - 0
+     - +0.104
+     -
+     -
+     -
+   * - R21
+     - rsp_top
+     - 95ac030
+     - global route
+     -
+     -
+     -
+     - 844 (3/7)
+     -
+     -
+   * - R22
+     - rsp_top
+     - 95ac030
+     - routed, filled, GDS merged
+     - +0.124
+     - 0
+     - +0.087 (shift -0.048)
+     -
+     - 0
+     - 464,724
+   * - R23
+     - rsp_top
+     - 95ac030
+     - whole sign-off (partial): slack, electrical, exceptions, macros, equiv, rtl fail
+     - -0.415
+     -
+     - shift fails
+     -
+     -
+     - 464,724
