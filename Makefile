@@ -29,13 +29,22 @@ define content_stage
 	fi
 endef
 
-.PHONY: help ci
+.PHONY: help ci signoff
 help:
-	@echo "Targets: ci synth-bank count-bank place-bank ci-bank equiv-bank check-floorplan-bank abstract-bank early-bank synth-top place-top early-top"
+	@echo "Targets: ci signoff synth-bank count-bank place-bank ci-bank equiv-bank check-floorplan-bank abstract-bank early-bank synth-top place-top early-top"
 
 # Checks that run on every landing
 ci:
 	bash scripts/ci.sh
+
+# Every level from the checkout to GDS, its whole sign-off, and the project's
+# own checks; each runs even when one before it fails.
+signoff:
+	status=0; \
+	for target in signoff-bank signoff-top checks scan-shift four-state idle-ratio; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
 
 include $(sort $(wildcard tools/*.mk))
 -include scripts/checks.mk
