@@ -122,6 +122,11 @@ proc read_flat_design {} {
     exit 1
   }
 
+  # Port budgets follow the built tree: with clock_tree_built set, the
+  # constraints count each port delay from the mean register arrival.
+  if {[setting FLAT_CLOCKS] eq "propagated"} {
+    set ::clock_tree_built 1
+  }
   read_sdc [setting FLAT_SDC]
   if {[setting FLAT_CLOCKS] eq "propagated"} {
     set_propagated_clock [all_clocks]
