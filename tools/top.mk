@@ -1,7 +1,7 @@
 # rsp_top synthesis and placement
 
 TOP_DIR := $(BUILD)/rsp_top
-TOP_THREADS := 4
+TOP_THREADS := 6
 TOP_CONFIG := $(CURDIR)/flow/rsp_top/config.mk
 TOP_WORK := $(CURDIR)/$(TOP_DIR)/flow
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/rsp_top/base
@@ -70,6 +70,8 @@ early-top: synth-top
 
 # rsp_top clock tree, routing and finishing
 # Each stage hashes the stamp of the one before it, so a changed input reruns every later stage.
+# Shift hold is repaired behind the tree and on the detailed routes in sessions of their own,
+# which read the shift constraints alone.
 
 TOP_REPORT = $(TOP_ENV); RESULTS_DIR=$(TOP_RESULTS)
 
@@ -80,11 +82,12 @@ TOP_GDS_EMPTY = $(if $(TOP_BANK_GDS),,GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x
 .PHONY: cts-top cts-top-run grt-top grt-top-run route-top route-top-run final-top final-top-run signoff-top
 
 cts-top: place-top
-	$(call content_stage,cts-top,$(TOP_DIR)/cts.sha256,$(TOP_DIR)/place.sha256 $(TOP_SDC) flow/rsp_top/config.mk tools/top.mk flow/rsp_top/cts_repair.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/4_cts.odb)
+	$(call content_stage,cts-top,$(TOP_DIR)/cts.sha256,$(TOP_DIR)/place.sha256 $(TOP_SDC) flow/rsp_top/config.mk tools/top.mk flow/rsp_top/cts_repair.tcl flow/rsp_top/shift_load.tcl flow/rsp_top/shift_hold.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/4_cts.odb)
 
 cts-top-run:
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) SYNTH_NETLIST_FILES=$(TOP_NETLIST) do-cts 2>&1 | tee $(TOP_DIR)/cts.log
+	$(TOP_REPORT) STAGE_DB=$(TOP_RESULTS)/4_cts.odb $(TOP_PNR) flow/rsp_top/shift_hold.tcl 2>&1 | tee $(TOP_DIR)/cts_shift.log
 	for mode in func shift; do for corner in slow fast; do \
 	  $(TOP_REPORT) STAGE_CORNER=$$corner STAGE_DB=$(TOP_RESULTS)/4_cts.odb STAGE_PARASITICS=placement STAGE_MODE=$$mode \
 	    $(TOP_PNR) flow/rsp_top/report_stage.tcl; \
@@ -102,11 +105,13 @@ grt-top-run:
 	done; done | tee $(TOP_DIR)/grt_report.txt
 
 route-top: grt-top
-	$(call content_stage,route-top,$(TOP_DIR)/route.sha256,$(TOP_DIR)/grt.sha256 tools/top_route_repair.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/5_route.odb)
+	$(call content_stage,route-top,$(TOP_DIR)/route.sha256,$(TOP_DIR)/grt.sha256 tools/top_route_repair.tcl flow/rsp_top/shift_load.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/5_route.odb)
 
 route-top-run:
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
-	$(TOP_ORFS) SYNTH_NETLIST_FILES=$(TOP_NETLIST) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc 2>&1 | tee $(TOP_DIR)/route.log
+	$(TOP_ORFS) SYNTH_NETLIST_FILES=$(TOP_NETLIST) do-5_2_route 2>&1 | tee $(TOP_DIR)/route.log
+	$(TOP_REPORT) SHIFT_STAGE_DB=$(TOP_RESULTS)/5_2_route.odb $(TOP_PNR) tools/top_route_repair.tcl 2>&1 | tee $(TOP_DIR)/route_shift.log
+	$(TOP_ORFS) SYNTH_NETLIST_FILES=$(TOP_NETLIST) do-5_3_fillcell do-5_route do-5_route.sdc 2>&1 | tee -a $(TOP_DIR)/route.log
 
 # The final DEF and the merged GDS are what sign-off reads.
 final-top: route-top
