@@ -52,12 +52,28 @@ foreach {clock names} $output_clocks {
 }
 
 # Functional crossings
-# Shift holds every scan flop on its scan input, so the data pins behind the functional
-# crossings carry nothing here. Their hold between clocks that are asynchronous in functional
-# operation is not checked. Setup keeps its bound, and the scan hops between the domains
-# pass the scan inputs and lockup latches, which keep every check.
-set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdf*" *]
-set data_pins [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
-foreach {from to} {clk_smp clk_core clk_core clk_smp clk_ring clk_core clk_core clk_ring} {
-  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to] -through $data_pins
+# Shift holds every scan flop on its scan input, so the D pins behind the functional crossings
+# carry nothing here. Their hold between clocks that are asynchronous in functional operation
+# is not checked. Setup keeps its bound, and the scan hops between the domains pass the scan
+# inputs and lockup latches, which keep every check.
+proc ::scan_data_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -data_pins] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
+
+# Leave hold unchecked on the sample FIFO's entries and write pointer into clk_core
+set_false_path -hold -from [get_clocks clk_smp] -to [scan_data_pins clk_core]
+
+# Leave hold unchecked on the round-open level and the read pointer into clk_smp
+set_false_path -hold -from [get_clocks clk_core] -to [scan_data_pins clk_smp]
+
+# Leave hold unchecked on the ring request and its held address and data into clk_core
+set_false_path -hold -from [get_clocks clk_ring] -to [scan_data_pins clk_core]
+
+# Leave hold unchecked on the acknowledge and the held read answer into clk_ring
+set_false_path -hold -from [get_clocks clk_core] -to [scan_data_pins clk_ring]

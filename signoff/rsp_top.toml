@@ -30,10 +30,10 @@ gds = "build/rsp_bank/abstract/rsp_bank.gds"
 lib = { slow = "build/rsp_bank/abstract/rsp_bank_slow.lib", typical = "build/rsp_bank/abstract/rsp_bank_typ.lib", fast = "build/rsp_bank/abstract/rsp_bank_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "g_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops, chains and lockup latches are built in the placed database, which rewires scan_in from the banks into the chains; the RTL ties scan_out low"
+reason = "The scan flops, chains and lockup latches are built in the placed database, which rewires the banks' scan_in pins from the ports to lockup latches. A bank reads scan_in only while scan_en is 1, so those pins are held at 0 in the functional comparison. The RTL ties scan_out low."
 
 [[allow]]
 what = "latch"

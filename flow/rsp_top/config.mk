@@ -89,8 +89,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # SRAMs' data inputs 0.42 ns.
 export SETUP_SLACK_MARGIN = 0.45
 export SCAN_BUFFER_CELL = sg13g2_buf_4
-# clk_fab is padded at its port with this cell up to the clk_core insertion.
+# clk_fab is padded at its port with these cells up to the clk_core insertion.
 export CLOCK_PAD_CELL = sg13g2_dlygate4sd1_1
+export CLOCK_PAD_BUFFER = sg13g2_buf_2
 
 # Routing
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl

@@ -6,40 +6,68 @@ read_sdc $::env(TOP_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # Pad clk_fab to the clk_core insertion
-# The two trees share no cells, and paths between them are timed both ways, so a delay chain
-# at the clk_fab port moves its registers to the mean clk_core arrival at the slow corner.
-proc ::mean_clock_arrival {clock} {
-  set total 0.0
+# The two trees share no cells, and paths between them are timed both ways, so a chain at the
+# clk_fab port moves its registers to the mean clk_core arrival. Delay cells and buffers scale
+# differently between the corners, so the chain mixes the two until the gap is least at both.
+proc ::mean_clock_arrivals {clock} {
+  set late 0.0
+  set early 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
     incr count
   }
-  expr {$total / $count}
+  list [expr {$late / $count}] [expr {$early / $count}]
+}
+
+proc ::pad_gap {slow fast} {
+  expr {max(abs($slow), abs($fast))}
 }
 
 estimate_parasitics -placement
-set core_arrival [mean_clock_arrival clk_core]
+lassign [mean_clock_arrivals clk_core] core_slow core_fast
+lassign [mean_clock_arrivals clk_fab] fab_slow fab_fast
+puts [format "clk_core mean arrival %.3f ns slow, %.3f ns fast; clk_fab %.3f and %.3f ns before padding" \
+  $core_slow $core_fast $fab_slow $fab_fast]
 set block [ord::get_db_block]
 set fab_net [[$block findBTerm clk_fab] getNet]
 set box [[$block findBTerm clk_fab] getBBox]
 set dbu [$block getDbUnitsPerMicron]
 set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-set fab_arrival [mean_clock_arrival clk_fab]
-puts [format "clk_core mean arrival %.3f ns, clk_fab %.3f ns before padding" $core_arrival $fab_arrival]
-set stage_delay 0.0
+
+# Start from rough stage delays, and replace them by those measured
+set stage_delays [dict create $::env(CLOCK_PAD_CELL) {0.30 0.12} $::env(CLOCK_PAD_BUFFER) {0.10 0.05}]
+set counts [dict create $::env(CLOCK_PAD_CELL) 0 $::env(CLOCK_PAD_BUFFER) 0]
 set pads 0
-while {$core_arrival - $fab_arrival > 0.5 * $stage_delay && $pads < 40} {
-  set pad [insert_buffer -buffer_cell $::env(CLOCK_PAD_CELL) -net [$fab_net getName] -location $location \
+while {$pads < 40} {
+  set gap_slow [expr {$core_slow - $fab_slow}]
+  set gap_fast [expr {$core_fast - $fab_fast}]
+  set choice ""
+  set best [pad_gap $gap_slow $gap_fast]
+  dict for {cell delays} $stage_delays {
+    lassign $delays slow fast
+    set gap [pad_gap [expr {$gap_slow - $slow}] [expr {$gap_fast - $fast}]]
+    if {$gap < $best} {
+      set choice $cell
+      set best $gap
+    }
+  }
+  if {$choice eq ""} break
+  set pad [insert_buffer -buffer_cell $choice -net [$fab_net getName] -location $location \
     -buffer_name clk_fab_pad -net_name clk_fab_pad]
   set_dont_touch $pad
+  dict incr counts $choice
   incr pads
   estimate_parasitics -placement
-  set arrival [mean_clock_arrival clk_fab]
-  set stage_delay [expr {$arrival - $fab_arrival}]
-  set fab_arrival $arrival
+  lassign [mean_clock_arrivals clk_fab] slow fast
+  if {$slow > $fab_slow && $fast > $fab_fast} {
+    dict set stage_delays $choice [list [expr {$slow - $fab_slow}] [expr {$fast - $fab_fast}]]
+  }
+  set fab_slow $slow
+  set fab_fast $fast
 }
-puts [format "clk_fab padded by %d cells to %.3f ns" $pads $fab_arrival]
+puts [format "clk_fab padded by %d cells (%s) to %.3f ns slow, %.3f ns fast" $pads $counts $fab_slow $fab_fast]
 detailed_placement
 
 # Buffer the scan outputs
@@ -71,21 +99,6 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
-# Repair hold in shift as well
-# The shift constraints are read over the functional ones, which puts every clock at the shift
-# period and scan_en at 1. The functional crossings' exceptions stay, so the scan hops between
-# asynchronous domains are left to sign-off's shift timing.
-read_sdc $::env(TOP_SHIFT_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-puts "Shift hold before repair: wns [sta::format_time [sta::worst_slack_cmd min] 3] ns"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
-check_placement -verbose
-
-# Return to the functional constraints for the later stages
-read_sdc $::env(TOP_FUNC_SDC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "Tree setup after repair: wns [sta::format_time [sta::worst_slack_cmd max] 3] ns"
 puts "Tree hold after repair: wns [sta::format_time [sta::worst_slack_cmd min] 3] ns"
