@@ -147,3 +147,43 @@ corner with the functional constraints; hold is at the fast corner.
      -
      -
      - 464,724
+   * - R24
+     - rsp_top
+     - 67988e9
+     - rebuilt, routed, shift hold repaired alone
+     - +0.352
+     - 0
+     - +0.095 (shift -0.029)
+     -
+     - 0
+     -
+   * - R25
+     - rsp_top
+     - 67988e9
+     - capacitance margin tried, taken back
+     - +0.213
+     - 0
+     -
+     -
+     -
+     -
+   * - R26
+     - rsp_top
+     - 67988e9
+     - whole sign-off of R24: crossings, capacitance, IR drop fail
+     - +0.192
+     - 0
+     - +0.060
+     -
+     - not reached
+     - 464,724
+   * - R27
+     - rsp_top
+     - 67988e9
+     - scan chains reordered off synchronizers; not in the flow
+     - -0.093
+     -
+     -
+     -
+     -
+     -

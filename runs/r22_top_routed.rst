@@ -1,5 +1,5 @@
 R22: top routed, filled and merged
-=================================
+==================================
 
 The top from the tree (R20) through global route (R21), antenna repair,
 detailed route, hold repair on extracted wires, fill cells (no decap) and the
