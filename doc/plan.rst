@@ -200,8 +200,9 @@ different passes, so the search writes each tap as one half of its word
 under the SRAM's bit mask. A pass's 16 taps arrive on consecutive cycles and
 leave at one write every two cycles. A bank that waited for the grant sends
 its first two passes about 33 cycles apart, so up to 16 taps wait at once,
-and the search's queue holds LANES + 2 of them. It is empty before the result
-is formed.
+and the search's queue holds LANES + 2 of them. The oldest tap moves into a
+head register, so that the SRAMs' data, mask and address pins are driven from
+flops. Queue and head register are empty before the result is formed.
 
 ``clk_core`` logic tells the two edges apart by sampling a ``clk_fab`` toggle
 flop, a timed path, so the pattern is right after any reset. The read word is
