@@ -541,6 +541,11 @@ by location after global placement, by the project's own database script.
 Each bank has four chains. The top has 16, and chain 4b + i runs through top
 flops, bank b's chain i and more top flops, between ``scan_in`` and
 ``scan_out`` on the south edge. Each ``scan_out`` is gated by ``scan_en``.
+Every top chain starts with a share of the ``clk_core`` flops, which take
+bank b's chain in their middle, and goes on through a share of the other
+domains' flops. So each ``scan_in`` meets a ``clk_core`` flop, the clock
+that times it in functional mode, and the hops into and out of the banks
+stay on ``clk_core``.
 
 A lockup latch (sg13g2_dllrq_1) stands at each point where a chain changes
 clock domain or crosses a partition edge. No chain ends on a synchronizer's
@@ -677,6 +682,13 @@ Power grid
 Static IR drop is at most 3% per rail in all. The top's drop at a bank's
 supply pins adds to the drop inside the bank, so the limit is shared as 1.5%
 in the bank and 1.5% at the top.
+
+The rails reach TopMetal1 through via stacks where the vertical straps cross
+them. The top's Metal5 straps lie in the middle of a row, clear of both
+rails, because a stack cannot pass a strap of the other net. Straps over a
+rail's edge cut one rail in five of each net off from its stacks, and those
+rails were fed only from the core's edge, 1.6 mm from the middle of the band
+(run R26: 4.2% drop on VDD).
 
 Signals route on Metal1 to Metal5 at both levels. TopMetal1 and TopMetal2
 carry power only.

@@ -32,7 +32,10 @@ CHECK_TOP_GLOBAL ?= $(CHECK_TOP_RESULTS)/3_3_place_gp.def
 def_stage = $(if $(filter final.def,$(notdir $(1))),routed,$(if $(filter 4_cts.def,$(notdir $(1))),cts,placed))
 
 # A whole sign-off run's netlist and parasitics, where all three exist
-signoff_files = $(addprefix $(1)/,layout/final.v parasitics/slow.spef parasitics/fast.spef)
+# Sign-off names each parasitic file after its corner's Liberty.
+CHECK_SPEF_SLOW := slow_1p08V_125C.spef
+CHECK_SPEF_FAST := fast_1p32V_m40C.spef
+signoff_files = $(addprefix $(1)/,layout/final.v parasitics/$(CHECK_SPEF_SLOW) parasitics/$(CHECK_SPEF_FAST))
 signoff_ready = $(if $(filter 3,$(words $(wildcard $(call signoff_files,$(1))))),signoff)
 
 CHECK_BANK_DEF := $(firstword $(wildcard $(CHECK_BANK_DEFS)) $(lastword $(CHECK_BANK_DEFS)))
@@ -58,7 +61,8 @@ define check_view
 	@echo "$(1): $(2) view"
 	@if [ "$(2)" = signoff ]; then \
 	  ln -s $(abspath $(3))/layout/final.v $(CHECK_DIR)/views/$(1)/netlist.v; \
-	  for corner in slow fast; do ln -s $(abspath $(3))/parasitics/$$corner.spef $(CHECK_DIR)/views/$(1)/$$corner.spef; done; \
+	  ln -s $(abspath $(3))/parasitics/$(CHECK_SPEF_SLOW) $(CHECK_DIR)/views/$(1)/slow.spef; \
+	  ln -s $(abspath $(3))/parasitics/$(CHECK_SPEF_FAST) $(CHECK_DIR)/views/$(1)/fast.spef; \
 	  echo "signed-off $(abspath $(3)), extracted parasitics" > $(CHECK_DIR)/views/$(1)/source.txt; \
 	elif [ ! -f "$(4)" ]; then \
 	  echo "no DEF at $(4)" > $(CHECK_DIR)/views/$(1)/source.txt; \

@@ -17,6 +17,11 @@ sdc = ["constraints/rsp_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/rsp_top.shift.sdc"]
 
+# On the top's 7.9 mm2 die the kit's extra rules take over an hour, and a
+# release of a block of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -83,9 +88,3 @@ scheme = "reset"
 from = ["rst_core_n", "rst_smp_n", "rst_fab_n", "rst_ring_n"]
 modes = ["func"]
 reason = "each reset port is asserted asynchronously and released through a two-flop reset synchronizer in every domain that takes it"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_bank_lockup_*_in"]
-to = ["g_bank[*].u_bank.scan_in"]
-reason = "scan hops into the banks through lockup latches; a bank reads scan_in only while scan_en is 1, which is 0 in this mode"

@@ -11,11 +11,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the standard-cell grid
-# Metal1 rails and Metal5 and TopMetal1 straps as in the bank, with TopMetal2 straps on top.
+# Metal1 rails, horizontal Metal5 and vertical TopMetal1 straps, and TopMetal2 straps on top.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 37.8 -offset 10.0
+# Centre each Metal5 strap in a row, clear of the rails. A strap over a rail's
+# edge blocks that rail's via stacks, and one rail in five of each net was fed only
+# from the core's edge, 1.6 mm away.
+add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 37.8 -offset 9.45
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

@@ -25,6 +25,8 @@ set scan_chains $::env(SCAN_CHAINS)
 set scan_in_port {scan_in[%d]}
 set scan_out_port {scan_out[%d]}
 set scan_enable_port scan_en
+# Start every chain in clk_core, which times the scan inputs in functional mode
+set scan_lead_domain clk_core
 source [file join [file dirname [info script]] .. scan stitch.tcl]
 
 proc ::top_scan_net {block name} {
@@ -83,7 +85,7 @@ proc ::top_scan_walk {block chain} {
   return $inputs
 }
 
-# Splice bank b's chain i into the middle of top chain 4b+i
+# Splice bank b's chain i into the middle of top chain 4b+i's clk_core part
 # A lockup latch stands on each side of the bank, at the change of partition. The latch
 # behind the bank takes its clk_core, since the bank's views do not tell which clock ends
 # each of its chains.
@@ -96,7 +98,12 @@ foreach entry $banks {
     if {[llength $inputs] < 2} {
       error "scan: chain $chain has too few elements to take bank $index"
     }
-    set middle [expr {[llength $inputs] / 2}]
+    set middle [expr {[llength [scan_share $lead $chain $scan_chains]] / 2}]
+
+    # Launch into the bank from no synchronizer's first stage
+    while {$middle > 1 && [regexp {\.stage1\M} [[[lindex $inputs [expr {$middle - 1}]] getInst] getName]]} {
+      incr middle -1
+    }
     set launch [[lindex $inputs [expr {$middle - 1}]] getInst]
     set resume [lindex $inputs $middle]
     set data [$resume getNet]

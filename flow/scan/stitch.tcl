@@ -87,10 +87,47 @@ foreach iterm [$scan_enable getITerms] {
   $iterm disconnect
 }
 set lockups 0
+# Where the caller names a lead domain, each chain takes a share of its flops first and a
+# share of the other domains' flops after them, so that every chain starts in that domain.
+if {[info exists scan_lead_domain]} {
+  set lead [lsearch -all -inline -index 0 -exact $flops $scan_lead_domain]
+  set rest [lsearch -all -inline -index 0 -not -exact $flops $scan_lead_domain]
+  if {[llength $lead] < $scan_chains} {
+    error "scan: [llength $lead] flops in $scan_lead_domain cannot start $scan_chains chains"
+  }
+} else {
+  set lead $flops
+  set rest {}
+}
+proc ::scan_share {items chain chains} {
+  set count [llength $items]
+  lrange $items [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]
+}
+
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $count / $scan_chains}]
-  set last [expr {($chain + 1) * $count / $scan_chains - 1}]
-  set members [lrange $flops $first $last]
+  set members [concat [scan_share $lead $chain $scan_chains] [scan_share $rest $chain $scan_chains]]
+
+  # Keep synchronizer first stages off the lockup latches
+  # A first stage that launched into a latch would feed more than its second
+  # stage, so it trades places with the nearest earlier flop of its own clock.
+  for {set index 0} {$index < [llength $members] - 1} {incr index} {
+    set member [lindex $members $index]
+    if {[lindex $member 0] eq [lindex $members [expr {$index + 1}] 0]} {
+      continue
+    }
+    if {![regexp {\.stage1\M} [[lindex $member 3] getName]]} {
+      continue
+    }
+    for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+      set candidate [lindex $members $other]
+      if {[lindex $candidate 0] eq [lindex $member 0] && ![regexp {\.stage1\M} [[lindex $candidate 3] getName]]} {
+        set members [lreplace $members $other $other $member]
+        set members [lreplace $members $index $index $candidate]
+        puts "scan: chain $chain: [[lindex $member 3] getName] trades places with [[lindex $candidate 3] getName]"
+        break
+      }
+    }
+  }
 
   # End no chain on a synchronizer's first stage
   set end [lindex $members end 3]
