@@ -95,7 +95,7 @@ export CLOCK_PAD_BUFFER = sg13g2_buf_2
 
 # Routing
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/bank_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/repair_antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/top_route_repair.tcl

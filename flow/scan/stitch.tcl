@@ -57,6 +57,31 @@ proc ::scan_clock_root {net} {
   }
 }
 
+# Tell whether a clock pin lies behind a clock gate
+proc ::scan_clock_gated {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {_(slgcp|lgcp)_} $master]} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 # Collect scan flops with domain and walk position
 set flops {}
 foreach inst [$block getInsts] {
@@ -104,8 +129,32 @@ proc ::scan_share {items chain chains} {
   lrange $items [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]
 }
 
+# Give each chain an ungated flop of the lead domain as its head
+# The first flop is a port register of the scan input, and one behind a clock gate can sit
+# later in the tree than the port skew limit allows. The heads are spread over the walk.
+set heads {}
+if {[info exists scan_lead_domain]} {
+  set ungated {}
+  foreach flop $lead {
+    if {![scan_clock_gated [[[lindex $flop 3] findITerm CLK] getNet]]} {
+      lappend ungated $flop
+    }
+  }
+  if {[llength $ungated] < $scan_chains} {
+    error "scan: [llength $ungated] ungated flops in $scan_lead_domain cannot head $scan_chains chains"
+  }
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set head [lindex $ungated [expr {$chain * [llength $ungated] / $scan_chains}]]
+    lappend heads $head
+    set index [lsearch -exact $lead $head]
+    set lead [lreplace $lead $index $index]
+    puts "scan: chain $chain starts at [[lindex $head 3] getName]"
+  }
+}
+
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set members [concat [scan_share $lead $chain $scan_chains] [scan_share $rest $chain $scan_chains]]
+  set share [concat [lrange $heads $chain $chain] [scan_share $lead $chain $scan_chains]]
+  set members [concat $share [scan_share $rest $chain $scan_chains]]
 
   # Keep synchronizer first stages off the lockup latches
   # A first stage that launched into a latch would feed more than its second
