@@ -94,7 +94,7 @@ cts-top-run:
 	done; done | tee $(TOP_DIR)/cts_report.txt
 
 grt-top: cts-top
-	$(call content_stage,grt-top,$(TOP_DIR)/grt.sha256,$(TOP_DIR)/cts.sha256 flow/rsp_top/fastroute.tcl flow/rsp_top/bank_antennas.tcl flow/rsp_top/repair_antennas.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/5_1_grt.odb)
+	$(call content_stage,grt-top,$(TOP_DIR)/grt.sha256,$(TOP_DIR)/cts.sha256 flow/rsp_top/fastroute.tcl flow/rsp_top/pre_global_route.tcl flow/rsp_top/bank_antennas.tcl flow/rsp_top/capacitance_limits.tcl flow/rsp_top/repair_antennas.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/5_1_grt.odb)
 
 grt-top-run:
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*

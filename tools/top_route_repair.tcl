@@ -1,5 +1,10 @@
 # Timing repair on the detailed routes
 
+# Keep the weakest buffer out of the repairs on routes
+# A buffer put in on a routed net drives the whole wire from beside its driver, and one
+# with sg13g2_buf_1's 300 fF limit left such wires over it at sign-off's maximum RC.
+set_dont_use sg13g2_buf_1
+
 if {![info exists ::env(SHIFT_STAGE_DB)]} {
   # Repair the functional mode inside the routing step
   # The global-route estimates read hold into the banks about 0.15 ns better than extraction at
