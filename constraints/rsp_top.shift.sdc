@@ -21,6 +21,10 @@ set_timing_derate -late -net_delay 1.05
 # synchronized reset follow its port.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
+# The tester holds every reset port inactive while it shifts, and the functional constraints
+# time the resets. Timed here, their removal at clk_core flops drew hold delay onto nets that
+# the functional recovery checks share.
+set_case_analysis 1 [get_ports {rst_core_n rst_fab_n rst_smp_n rst_ring_n}]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -31,10 +35,10 @@ source /opt/signoff/sdc.tcl
 # Ports by clock
 # The tester drives and samples every port within 16 ns of the edge.
 set port_clocks {
-  clk_smp  {smp_valid smp_data[*] rst_smp_n}
-  clk_core {cmd_valid cmd_data[*] res_ready rst_core_n scan_in[*]}
-  clk_fab  {prf_valid prf_addr[*] rst_fab_n}
-  clk_ring {ring_in_valid ring_in_data[*] rst_ring_n}
+  clk_smp  {smp_valid smp_data[*]}
+  clk_core {cmd_valid cmd_data[*] res_ready scan_in[*]}
+  clk_fab  {prf_valid prf_addr[*]}
+  clk_ring {ring_in_valid ring_in_data[*]}
 }
 foreach {clock names} $port_clocks {
   set_input_delay {*}[at_mean_arrival $clock] -max 16.0 [get_ports $names]

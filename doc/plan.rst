@@ -391,7 +391,14 @@ roots, so the tree must balance them within the same target. The bank's tree
 is built first. The top then balances its own registers against the arrival at
 each bank's clock pin plus the insertion inside the bank, read from the bank's
 timing view. The ``clk_fab`` tree is small and is padded to the ``clk_core``
-insertion.
+insertion. The padding is chosen behind the tree, on placement estimates that
+read the ``clk_core`` tree about 0.4 ns faster than sign-off and the short
+``clk_fab`` tree about 0.1 ns faster (run R37). On the routed wires its
+delay cells are therefore lengthened, within their footprint, until the
+``clk_fab`` registers lead the top's ``clk_core`` mean by 0.2 ns. The banks'
+registers lie about 1.26 ns behind their clock pins, so the flat
+``clk_core`` range is centred after the top's mean, and the ``clk_fab``
+registers then sit inside it.
 
 SRAM timing
 ~~~~~~~~~~~
@@ -460,7 +467,8 @@ shift, ``scan_en`` and ``scan_mode`` are 1 and every clock port runs at
 25 MHz from the tester, in phase. The clock gates are forced on through
 their test enable, and each synchronized reset follows its port, so the
 tester controls every reset directly. Every port has 16 ns in and out in
-shift.
+shift. The tester holds the reset ports inactive while it shifts, so the
+shift constraints hold them at 1 and the functional constraints time them.
 
 Resets
 ------
@@ -545,7 +553,9 @@ Every top chain starts with a share of the ``clk_core`` flops, which take
 bank b's chain in their middle, and goes on through a share of the other
 domains' flops. So each ``scan_in`` meets a ``clk_core`` flop, the clock
 that times it in functional mode, and the hops into and out of the banks
-stay on ``clk_core``.
+stay on ``clk_core``. The lockup latch behind each bank takes the clock of
+the ``clk_core`` flop that it feeds, so that it stops behind that flop's gate
+between rounds.
 
 A lockup latch (sg13g2_dllrq_1) stands at each point where a chain changes
 clock domain or crosses a partition edge. No chain ends on a synchronizer's

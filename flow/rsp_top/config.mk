@@ -92,6 +92,11 @@ export SCAN_BUFFER_CELL = sg13g2_buf_4
 # clk_fab is padded at its port with these cells up to the clk_core insertion.
 export CLOCK_PAD_CELL = sg13g2_dlygate4sd1_1
 export CLOCK_PAD_BUFFER = sg13g2_buf_2
+# On the routed wires the chain's delay cells are lengthened until clk_fab's mean arrival
+# leads the top's clk_core mean by this much. Flat, clk_core spans 2.624 to 3.190 ns at
+# slow with a top mean of 2.639 ns (run R37), so its middle lies 0.27 ns after that mean.
+export CLOCK_PAD_LONG_CELL = sg13g2_dlygate4sd2_1
+export CLOCK_PAD_LEAD = 0.2
 
 # Routing
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl

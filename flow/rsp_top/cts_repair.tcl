@@ -73,10 +73,12 @@ detailed_placement
 # Buffer the scan outputs
 # The chains are stitched after the ports were buffered, so each scan_out port gets a buffer of
 # its own, and each bank's scan_out pin one beside it to drive the wire to its lockup latch.
+# The buffers are kept at their size: the functional constraints hold these nets constant, so
+# the repairs there may shrink a buffer that must drive over 1 mm in shift.
 foreach term [$block getBTerms] {
   if {[string match "scan_out*" [$term getName]]} {
-    insert_buffer -buffer_cell $::env(SCAN_BUFFER_CELL) -net [[$term getNet] getName] \
-      -buffer_name scan_out_buffer -net_name scan_out_buffer
+    set_dont_touch [insert_buffer -buffer_cell $::env(SCAN_BUFFER_CELL) -net [[$term getNet] getName] \
+      -buffer_name scan_out_buffer -net_name scan_out_buffer]
   }
 }
 foreach inst [$block getInsts] {
@@ -84,9 +86,9 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {![string match "scan_out*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
     lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell $::env(SCAN_BUFFER_CELL) -net [[$iterm getNet] getName] \
+    set_dont_touch [insert_buffer -buffer_cell $::env(SCAN_BUFFER_CELL) -net [[$iterm getNet] getName] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name bank_scan_buffer -net_name bank_scan_buffer
+      -buffer_name bank_scan_buffer -net_name bank_scan_buffer]
   }
 }
 detailed_placement

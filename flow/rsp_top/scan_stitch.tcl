@@ -87,8 +87,9 @@ proc ::top_scan_walk {block chain} {
 
 # Splice bank b's chain i into the middle of top chain 4b+i's clk_core part
 # A lockup latch stands on each side of the bank, at the change of partition. The latch
-# behind the bank takes its clk_core, since the bank's views do not tell which clock ends
-# each of its chains.
+# behind the bank takes the clock of the clk_core flop that it feeds, since the bank's views
+# do not tell which clock ends each of its chains. Behind that flop's gate, the latch then
+# stops between rounds with it, and in shift every gate is open.
 foreach entry $banks {
   lassign $entry index bank
   set bank_clock [[$bank findITerm clk_core] getNet]
@@ -113,7 +114,12 @@ foreach entry $banks {
     [$bank findITerm "scan_in\[$i\]"] connect $into
     set from [top_scan_net $block "scan_bank_${chain}_out"]
     [$bank findITerm "scan_out\[$i\]"] connect $from
-    $resume connect [top_scan_lockup $block "scan_bank_lockup_${chain}_out" $from $bank_clock $location]
+    set resume_clock $bank_clock
+    set resume_pin [[$resume getInst] findITerm CLK]
+    if {$resume_pin ne "NULL" && [$resume_pin getNet] ne "NULL"} {
+      set resume_clock [$resume_pin getNet]
+    }
+    $resume connect [top_scan_lockup $block "scan_bank_lockup_${chain}_out" $from $resume_clock $location]
     puts "scan: chain $chain takes bank $index chain $i after $middle elements"
   }
 }

@@ -1,4 +1,4 @@
-# Capacitance limits for the repairs on routes
+# Limits for the repairs on routes
 
 # Cut each standard cell's output limit to its Liberty value over 1.15
 # Sign-off reads capacitance on maximum RC, 1.12 times the nominal extraction
