@@ -94,7 +94,7 @@ cts-top-run:
 	done; done | tee $(TOP_DIR)/cts_report.txt
 
 grt-top: cts-top
-	$(call content_stage,grt-top,$(TOP_DIR)/grt.sha256,$(TOP_DIR)/cts.sha256 flow/rsp_top/fastroute.tcl flow/rsp_top/pre_global_route.tcl flow/rsp_top/bank_antennas.tcl flow/rsp_top/capacitance_limits.tcl flow/rsp_top/repair_antennas.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/5_1_grt.odb)
+	$(call content_stage,grt-top,$(TOP_DIR)/grt.sha256,$(TOP_DIR)/cts.sha256 flow/rsp_top/fastroute.tcl flow/rsp_top/pre_global_route.tcl flow/rsp_top/bank_antennas.tcl flow/rsp_top/repair_limits.tcl flow/rsp_top/repair_antennas.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/5_1_grt.odb)
 
 grt-top-run:
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
@@ -105,7 +105,7 @@ grt-top-run:
 	done; done | tee $(TOP_DIR)/grt_report.txt
 
 route-top: grt-top
-	$(call content_stage,route-top,$(TOP_DIR)/route.sha256,$(TOP_DIR)/grt.sha256 tools/top_route_repair.tcl flow/rsp_top/shift_load.tcl flow/rsp_top/capacitance_limits.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/5_route.odb)
+	$(call content_stage,route-top,$(TOP_DIR)/route.sha256,$(TOP_DIR)/grt.sha256 tools/top_route_repair.tcl flow/rsp_top/shift_load.tcl flow/rsp_top/repair_limits.tcl flow/rsp_top/clock_pad_trim.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/5_route.odb)
 
 route-top-run:
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*

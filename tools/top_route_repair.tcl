@@ -10,18 +10,27 @@ if {![info exists ::env(SHIFT_STAGE_DB)]} {
   # The global-route estimates read hold into the banks about 0.15 ns better than extraction at
   # the fast corner, so hold is repaired once more on extracted wires. Setup keeps 0.3 ns in hand
   # for sign-off's maximum RC, and the capacitance limits are cut for it.
-  source [file join [file dirname [info script]] .. flow rsp_top capacitance_limits.tcl]
+  source [file join [file dirname [info script]] .. flow rsp_top repair_limits.tcl]
+
+  # Hold every net's slew to 1 ns on the routes
+  # On maximum RC a net of 0.5 pF behind sg13g2_buf_2 reached a slew of 1.4 ns and a delay
+  # 0.6 ns longer than this repair read (res_data[26], run R38). Before routing the same
+  # limit strung a dozen more buffers along the reset net (run R39), so it holds here alone,
+  # where the repair upsizes drivers.
+  set_max_transition 1.0 [current_design]
+
+  # Trim the clk_fab padding on extracted wires, ahead of the repairs that it moves
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  source [file join [file dirname [info script]] .. flow rsp_top clock_pad_trim.tcl]
   repair_routed_timing -setup_margin 0.3 -hold_margin 0.03 -extract_args [list -ext_model_file $::env(RCX_RULES)]
   check_antennas
 } else {
   # Repair shift hold in a session of its own, on the shift constraints alone
-  # The margin is wider than in functional mode, because the reset ports' removal checks at
-  # clk_core read 0.1 ns worse at sign-off's fast corner, and shift has setup to spare.
   set ::env(STAGE_DB) $::env(SHIFT_STAGE_DB)
   source [file join [file dirname [info script]] .. flow rsp_top shift_load.tcl]
   # The scan outputs switch only in shift, so their capacitance is repaired here.
-  source [file join [file dirname [info script]] .. flow rsp_top capacitance_limits.tcl]
-  repair_routed_timing -hold_margin 0.15 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+  source [file join [file dirname [info script]] .. flow rsp_top repair_limits.tcl]
+  repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $::env(RCX_RULES)]
   check_antennas
   write_db $::env(SHIFT_STAGE_DB)
 }
