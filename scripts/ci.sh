@@ -28,7 +28,7 @@ check() {
 mkdir -p build/ci
 
 check model python3 -m unittest discover -s model -p 'test_*.py' -v
-check signoff-top signoff run signoff/rsp_top.toml --only lock,design,bench,mutants --out build/signoff-ci/rsp_top
+check signoff-top signoff run signoff/rsp_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/rsp_top
 check signoff-bank signoff run signoff/rsp_bank.toml --only lock,design --out build/signoff-ci/rsp_bank
 check place-bank make ci-bank
 check equiv-bank make equiv-bank
