@@ -187,3 +187,143 @@ corner with the functional constraints; hold is at the fast corner.
      -
      -
      -
+   * - R30
+     - rsp_bank
+     - af7fad7
+     - whole sign-off: SIGNOFF PASS
+     - +0.694
+     - 0
+     - +0.050
+     -
+     - 0
+     - 383,016
+   * - R31
+     - rsp_top
+     - af7fad7 and flow in progress
+     - routed, checks of sign-off: scan input into clk_smp misses
+     - -0.197
+     -
+     - +0.027
+     -
+     -
+     -
+   * - R32
+     - rsp_top
+     - flow in progress
+     - routed, checks of sign-off: writer head enable misses
+     - -0.236
+     -
+     - -0.060 (shift removal)
+     -
+     -
+     -
+   * - R33
+     - rsp_top
+     - 73f8dd7
+     - routed, checks of sign-off: capacitance misses
+     - +0.070
+     - 0
+     - +0.116
+     -
+     -
+     -
+   * - R34
+     - rsp_top
+     - flow in progress
+     - routed, checks of sign-off: port skew misses
+     - +0.245
+     - 0
+     - +0.096
+     -
+     -
+     -
+   * - R35
+     - rsp_bank
+     - 048259b
+     - whole sign-off on the rebuilt GDS: SIGNOFF PASS
+     - +0.694
+     - 0
+     - +0.050
+     -
+     - 0
+     - 383,016
+   * - R36
+     - rsp_top
+     - 5822c4b
+     - routed, checks of sign-off pass
+     - +0.110
+     - 0
+     - +0.138
+     -
+     -
+     -
+   * - R37
+     - rsp_top
+     - 5822c4b
+     - whole sign-off of R36: SIGNOFF PASS
+     - +0.110
+     - 0
+     - +0.138
+     -
+     - 0
+     - 486,586
+   * - R38
+     - rsp_top
+     - flow in progress
+     - lockups behind banks gated: idle 13.96%; res_data[26] misses
+     - -0.285
+     -
+     -
+     -
+     -
+     -
+   * - R39
+     - rsp_top
+     - flow in progress
+     - slew limit before routing: reset paths miss
+     - -0.546
+     -
+     -
+     -
+     -
+     -
+   * - R40
+     - rsp_top
+     - flow in progress
+     - slew limit on routes only: one shift net at 310.9 fF
+     - +0.198
+     - 0
+     - +0.030
+     -
+     -
+     -
+   * - R41
+     - rsp_top
+     - flow in progress
+     - scan buffers kept: reset recovery misses
+     - -0.258
+     -
+     -
+     -
+     -
+     -
+   * - R42
+     - rsp_top
+     - 7cd373c
+     - resets held in shift: checks of sign-off pass
+     - +0.378
+     - 0
+     - +0.037
+     -
+     -
+     -
+   * - R43
+     - rsp_top
+     - 7cd373c
+     - whole sign-off of R42: SIGNOFF PASS
+     - +0.378
+     - 0
+     - +0.037
+     -
+     - 0
+     - 480,526

@@ -1,10 +1,10 @@
 name,figure,value
-rsp_bank,bench_idle_end_ns,182602
-rsp_bank,bench_idle_start_ns,161602
+rsp_bank,bench_idle_end_ns,185287
+rsp_bank,bench_idle_start_ns,164287
 rsp_bank,bench_lanes,16
-rsp_bank,bench_load_end_ns,57023
-rsp_bank,bench_load_start_ns,53089
-rsp_bank,bench_slot_latency_cycles,583
+rsp_bank,bench_load_end_ns,57031
+rsp_bank,bench_load_start_ns,53097
+rsp_bank,bench_slot_latency_cycles,586
 rsp_bank,cell_area_um2,383016
 rsp_bank,core_area_um2,1.4609e+06
 rsp_bank,die_area_um2,1.51727e+06
@@ -13,8 +13,28 @@ rsp_bank,exceptions,10
 rsp_bank,hold_slack_ns,0.049897
 rsp_bank,max_delays_ns,7.1428
 rsp_bank,period_ns,7.1428
-rsp_bank,power_mw,17.9888
+rsp_bank,power_mw,18.7156
 rsp_bank,setup_slack_ns,0.69396
 rsp_bank,synth_cells,16051
 rsp_bank,timed_endpoints,15534
 rsp_bank,wire_length_um,1.05164e+06
+rsp_top,bench_idle_end_ns,185287
+rsp_top,bench_idle_start_ns,164287
+rsp_top,bench_lanes,16
+rsp_top,bench_load_end_ns,57031
+rsp_top,bench_load_start_ns,53097
+rsp_top,bench_slot_latency_cycles,586
+rsp_top,cell_area_um2,480526
+rsp_top,core_area_um2,1.30444e+06
+rsp_top,die_area_um2,7.85054e+06
+rsp_top,excepted_endpoints,687
+rsp_top,exceptions,22
+rsp_top,hold_slack_ns,0.037136
+rsp_top,max_delays_ns,7.1428
+rsp_top,period_ns,7.1428
+rsp_top,power_mw,94.9933
+rsp_top,setup_slack_ns,0.378458
+rsp_top,slot_latency_margin,84
+rsp_top,synth_cells,17116
+rsp_top,timed_endpoints,22097
+rsp_top,wire_length_um,2.90224e+06
