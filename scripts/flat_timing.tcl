@@ -122,6 +122,15 @@ proc read_flat_design {} {
     exit 1
   }
 
+  # Read each level's parasitics ahead of the constraints
+  # The constraints pick the register nearest the mean clock arrival as each port's
+  # reference, and without wires that pick fell 0.16 ns early at the fast corner (run R44).
+  # A bank's nets are named inside its instance, with the brackets escaped as in SPEF.
+  read_spef $top_view/$corner.spef
+  foreach bank $banks {
+    read_spef -path [string map {[ \\[ ] \\]} [get_full_name $bank]] $bank_view/$corner.spef
+  }
+
   # Port budgets follow the built tree: with clock_tree_built set, the
   # constraints count each port delay from the mean register arrival.
   if {[setting FLAT_CLOCKS] eq "propagated"} {
@@ -132,12 +141,8 @@ proc read_flat_design {} {
     set_propagated_clock [all_clocks]
   }
 
-  # Read each level's parasitics
-  # A bank's nets are named inside its instance, with the brackets escaped as in SPEF.
+  # Read the top's parasitics again, since loads set after them are timed wrongly until then
   read_spef $top_view/$corner.spef
-  foreach bank $banks {
-    read_spef -path [string map {[ \\[ ] \\]} [get_full_name $bank]] $bank_view/$corner.spef
-  }
 
   # Count nets that carry a load but no parasitics
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
