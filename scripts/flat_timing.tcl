@@ -103,6 +103,15 @@ proc write_level_view {} {
   puts "flat_timing: wrote the [setting LEVEL_STAGE] view of [file tail $view] from $def"
 }
 
+# Read the top's parasitics and each bank's under its instance
+# A bank's nets are named inside its instance, with the brackets escaped as in SPEF.
+proc read_level_parasitics {top_view bank_view banks corner} {
+  read_spef $top_view/$corner.spef
+  foreach bank $banks {
+    read_spef -path [string map {[ \\[ ] \\]} [get_full_name $bank]] $bank_view/$corner.spef
+  }
+}
+
 # Link the top with the bank's netlist under each instance, then constraints and parasitics
 proc read_flat_design {} {
   set corner [setting FLAT_CORNER]
@@ -125,11 +134,7 @@ proc read_flat_design {} {
   # Read each level's parasitics ahead of the constraints
   # The constraints pick the register nearest the mean clock arrival as each port's
   # reference, and without wires that pick fell 0.16 ns early at the fast corner (run R44).
-  # A bank's nets are named inside its instance, with the brackets escaped as in SPEF.
-  read_spef $top_view/$corner.spef
-  foreach bank $banks {
-    read_spef -path [string map {[ \\[ ] \\]} [get_full_name $bank]] $bank_view/$corner.spef
-  }
+  read_level_parasitics $top_view $bank_view $banks $corner
 
   # Port budgets follow the built tree: with clock_tree_built set, the
   # constraints count each port delay from the mean register arrival.
@@ -141,8 +146,8 @@ proc read_flat_design {} {
     set_propagated_clock [all_clocks]
   }
 
-  # Read the top's parasitics again, since loads set after them are timed wrongly until then
-  read_spef $top_view/$corner.spef
+  # Read them again, since loads set after them are timed wrongly until then
+  read_level_parasitics $top_view $bank_view $banks $corner
 
   # Count nets that carry a load but no parasitics
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
