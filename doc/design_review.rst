@@ -97,13 +97,17 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
        and close round ends every armed slot the same way.
      - ``backpressure``, ``commands``
    * - DR-11
-     - With 2:1 banks in a 2x2, 40 um channels and a 1.6:1 outline, the top
-       keeps at least one bank core of area for itself, which caps its
+     - With 2:1 banks in a 2x2, full 40 um channels and a 1.6:1 outline, the
+       top keeps at least one bank core of area for itself. At the first
+       estimate of its content (0.93 of a bank's) that capped its
        utilization at about 43% against the 54% target.
      - serious (target conflict)
-     - None within the outline rules, as the plan proves. The top's
-       utilization is reported as a miss with this cause.
-     - utilization script
+     - Channels are at most 40 um, so the top's core is sized from its own
+       content at 54% and the channel is what the width leaves. At RTL
+       freeze the content is 1.055 of a bank's and the channel about 29 um,
+       above the 18.5 um that the south ports need. The outline script
+       stops on a channel outside those bounds.
+     - ``make utilization``, the floorplan check's channel bound
    * - DR-12
      - More than 1,024 symbols of full-scale input wrap the 16-bit fold
        sums.

@@ -604,10 +604,11 @@ Top
 
 The top is a 1.6:1 landscape outline at a 54% target, with the banks in a
 2x2. The two northern banks are mirrored (MX), so every bank's port edge
-faces a central east-west band. A 40 um plain channel separates the western
-banks from the eastern ones. The banks are placed in ring order, bank 0
-southwest, bank 1 northwest, bank 2 northeast and bank 3 southeast, so the
-ring runs round the 2x2 from the south edge back to it.
+faces a central east-west band. A plain channel of at most 40 um separates
+the western banks from the eastern ones. Banks 0 and 1 form the southern row
+and banks 2 and 3 the northern one, each row west to east. Every ring hop
+runs between two port edges in the band, so the hop from bank 1 to bank 2
+crosses the band once, which clk_ring's 40 ns period allows.
 
 .. list-table::
    :header-rows: 1
@@ -624,18 +625,28 @@ ring runs round the 2x2 from the south edge back to it.
        between the rows that holds the profile control, beside the fabric
        and MAC pins
 
-These rules fix the top's own area. With bank cores of h x 2h and a channel
-c, the top is 4h + c wide and (4h + c)/1.6 high, so the area left after the
-four banks is 2h^2 + 5hc + c^2/1.6. That is at least one bank's core, 2h^2.
-A bank at 52% holds its content in 1/0.52 of that content's area, so the
-top's utilization can be at most 52% times the ratio of the top's content to
-a bank's. At the estimates the top holds 280,000 um2 of cells and
-373,000 um2 of SRAM, 653,000 um2 against the bank's 705,000 um2, a ratio of
-0.93. That gives 48% with no channel and about 43% with 40 um channels
-(an outline of about 3,334 x 2,083 um and a band about 437 um high). The
-54% target would need the top's content to be at least 1.04 times a bank's.
-The outline keeps the 2x2, channel and aspect rules, and the top's
-utilization is reported as a miss with this cause.
+The top's own content sets its core. With the four bank dies of area B and
+the top's cells and SRAMs of area C, the core is C / 0.54 + B at 1.6:1, and the
+channel between the bank columns is what the width leaves after two bank
+dies. At RTL freeze C is 799,522 um2 (426,800 um2 of cells after global
+placement of the scan netlist, 372,722 um2 of SRAM) and a bank die is
+1,722.72 x 880.74 um, so the core is about 3,474 x 2,170 um, the channel about
+29 um and the band about 408 um high. The outline script counts C from the
+netlist before placement, rounds the width up to a site and the height down to
+a row, and stops when the channel is over 40 um or under what the south ports
+need.
+
+The 54 south ports (ring, ``clk_ring``, ``rst_ring_n`` and scan) cross the
+channel to the band on the vertical layers Metal2 and Metal4, each on a
+0.48 um pitch. At 70% of their tracks, which is what Metal2 keeps after its
+global-route adjustment, the two layers carry 2.92 tracks per um, so the
+channel must be at least 54 / 2.92 = 18.5 um wide. No cell is placed in it,
+because the bank halos cover it.
+
+The first estimate of the top's content was 0.93 of a bank's, which with full
+40 um channels held the top to about 43%. At RTL freeze the ratio is 1.055
+(799,522 um2 against a bank's 757,851 um2), so 54% fits with a channel under
+40 um.
 
 Pins
 ~~~~

@@ -92,7 +92,7 @@ set utilization [expr {100.0 * $content_area / ($core_area - $partition_area)}]
 if {$target eq ""} {
   report utilization 0 [format "%.1f%%, but the flow names no target" $utilization]
 } else {
-  report utilization [expr {abs($utilization - $target) <= 1.0}] \
+  report utilization [expr {abs($utilization - $target) <= 0.5}] \
     [format "%.1f%% against a target of %s%% (cells and SRAMs over the core less hardened blocks)" $utilization $target]
 }
 
@@ -164,6 +164,56 @@ foreach macro $macros {
   }
 }
 report macro_legality [expr {[llength $overlaps] == 0}] "[llength $overlaps] faults [lrange $overlaps 0 3]"
+
+# Check the channel between the hardened block columns
+# Every south port crosses it on the vertical routing layers, at CHANNEL_TRACK_SHARE of
+# their tracks, and the plan keeps it to CHANNEL_MOST.
+if {[llength $hardened] > 0} {
+  set middle_x [expr {($core_x0 + $core_x1) / 2.0}]
+  set west_edge ""
+  set east_edge ""
+  foreach macro $macros {
+    if {[[$macro getMaster] getName] ni $hardened} continue
+    set box [$macro getBBox]
+    if {([$box xMin] + [$box xMax]) / 2.0 < $middle_x} {
+      set west_edge [expr {$west_edge eq "" ? [$box xMax] : max($west_edge, [$box xMax])}]
+    } else {
+      set east_edge [expr {$east_edge eq "" ? [$box xMin] : min($east_edge, [$box xMin])}]
+    }
+  }
+  set south_ports 0
+  foreach term [$block getBTerms] {
+    foreach pattern [setting PINS_SOUTH] {
+      if {[string match $pattern [$term getName]]} {
+        incr south_ports
+        break
+      }
+    }
+  }
+  set vertical_tracks 0.0
+  set routing 0
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    if {[$layer getName] eq [setting MIN_ROUTING_LAYER]} {
+      set routing 1
+    }
+    if {$routing && [$layer getDirection] eq "VERTICAL"} {
+      set vertical_tracks [expr {$vertical_tracks + [setting CHANNEL_TRACK_SHARE 0] / [microns [$layer getPitch]]}]
+    }
+    if {[$layer getName] eq [setting MAX_ROUTING_LAYER]} {
+      set routing 0
+    }
+  }
+  set most [setting CHANNEL_MOST]
+  if {$west_edge eq "" || $east_edge eq "" || $most eq "" || $vertical_tracks == 0} {
+    report channel 0 "cannot measure: block columns '$west_edge' '$east_edge', CHANNEL_MOST '$most', [format %.2f $vertical_tracks] tracks per um"
+  } else {
+    set channel [microns [expr {$east_edge - $west_edge}]]
+    set least [expr {$south_ports / $vertical_tracks}]
+    report channel [expr {$channel >= $least && $channel <= $most}] \
+      [format "%.2f um between the block columns, at least %.2f for %d south ports and at most %.2f" $channel $least $south_ports $most]
+  }
+}
 
 # Check every port against its planned edge
 set misplaced {}

@@ -3,9 +3,9 @@
 set flat_library 1
 source [file join [file dirname [file normalize [info script]]] flat_timing.tcl]
 
-# The specification's figures, held to within one percentage point
+# The specification's figures, held to within half a percentage point
 set targets {rsp_bank 52.0 rsp_top 54.0}
-set tolerance 1.0
+set tolerance 0.5
 
 proc microns {value} {
   expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
