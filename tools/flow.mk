@@ -198,7 +198,7 @@ final-bank-run:
 # the shift mode stand beside the functional ones.
 abstract-bank: final-bank
 	$(call content_stage,abstract-bank,$(BANK_DIR)/abstract.hash,$(BANK_DIR)/final.hash $(BANK_SDC) tools/flow.mk \
-	  flow/rsp_bank/abstract_lef.tcl flow/rsp_bank/abstract_lib.tcl,,$(addprefix $(BANK_DIR)/abstract/,rsp_bank.lef rsp_bank.gds rsp_bank_slow.lib rsp_bank_typ.lib rsp_bank_fast.lib))
+	  flow/rsp_bank/abstract_lef.tcl flow/rsp_bank/abstract_lib.tcl flow/rsp_bank/extract.tcl,,$(addprefix $(BANK_DIR)/abstract/,rsp_bank.lef rsp_bank.gds rsp_bank_slow.lib rsp_bank_typ.lib rsp_bank_fast.lib))
 
 abstract-bank-run:
 	rm -rf $(BANK_DIR)/abstract.new
@@ -206,6 +206,11 @@ abstract-bank-run:
 	sed -e '/set_driving_cell/d' -e '/set_case_analysis/d' $(BANK_SDC) > $(BANK_DIR)/abstract.new/rsp_bank_views.sdc
 	ODB=$(BANK_RESULTS)/6_final.odb ABSTRACT_DIR=$(abspath $(BANK_DIR))/abstract.new \
 	  $(call bank_laypnr,flow/rsp_bank/abstract_lef.tcl,$(BANK_DIR)/abstract.new/lef.log)
+	DEF=$(abspath $(BANK_DIR))/final.def SPEF=$(abspath $(BANK_DIR))/abstract.new/rsp_bank_typ.spef \
+	  $(OPENROAD) -threads $(THREADS) -exit -no_init flow/rsp_bank/extract.tcl > $(BANK_DIR)/abstract.new/extract.log 2>&1
+	grep -q '^\*C_UNIT 1 PF$$' $(BANK_DIR)/abstract.new/rsp_bank_typ.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(BANK_DIR)/abstract.new/rsp_bank_typ.spef > $(BANK_DIR)/abstract.new/rsp_bank_slow.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(BANK_DIR)/abstract.new/rsp_bank_typ.spef > $(BANK_DIR)/abstract.new/rsp_bank_fast.spef
 	for corner in slow typ fast; do \
 	  ODB=$(BANK_RESULTS)/6_final.odb ABSTRACT_DIR=$(abspath $(BANK_DIR))/abstract.new CORNER=$$corner SIGNOFF_MODE=func \
 	    $(call bank_laypnr,flow/rsp_bank/abstract_lib.tcl,$(BANK_DIR)/abstract.new/$$corner.log); \
