@@ -41,7 +41,7 @@ ci:
 # own checks; each runs even when one before it fails.
 signoff:
 	status=0; \
-	for target in signoff-bank signoff-top checks scan-shift four-state idle-ratio; do \
+	for target in signoff-bank signoff-top views checks scan-shift four-state idle-ratio bank-ir-context; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
