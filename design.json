@@ -96,7 +96,7 @@
       "+test=backpressure",
       "+test=profile",
       "+test=ring",
-      "+test=timebase",
+      "+test=timebase +fast_wrap",
       "+test=commands",
       "+test=contention",
       "+test=fifo_reset"
