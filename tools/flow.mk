@@ -194,8 +194,10 @@ final-bank-run:
 	  $(OPENROAD) -exit -no_init flow/rsp_bank/image.tcl > $(BANK_DIR)/image_routed.log 2>&1
 
 # Views for the top: LEF, GDS and one Liberty view a corner, each in its own session.
-# The views' SDC has no driving cell and no case analysis, so the scan arcs of
-# the shift mode stand beside the functional ones.
+# The views' SDC has no driving cell and leaves scan_en free, so the scan arcs of the
+# shift mode stand beside the functional ones. It holds scan_mode at 0, because the
+# test-mode reset bypass would otherwise give rst_core_n a 2.9 ns arc at slow that no
+# functional path has (run R45); in shift the top holds every reset port constant.
 abstract-bank: final-bank
 	$(call content_stage,abstract-bank,$(BANK_DIR)/abstract.hash,$(BANK_DIR)/final.hash $(BANK_SDC) tools/flow.mk \
 	  flow/rsp_bank/abstract_lef.tcl flow/rsp_bank/abstract_lib.tcl flow/rsp_bank/extract.tcl,,$(addprefix $(BANK_DIR)/abstract/,rsp_bank.lef rsp_bank.gds rsp_bank_slow.lib rsp_bank_typ.lib rsp_bank_fast.lib))
@@ -203,7 +205,8 @@ abstract-bank: final-bank
 abstract-bank-run:
 	rm -rf $(BANK_DIR)/abstract.new
 	mkdir -p $(BANK_DIR)/abstract.new
-	sed -e '/set_driving_cell/d' -e '/set_case_analysis/d' $(BANK_SDC) > $(BANK_DIR)/abstract.new/rsp_bank_views.sdc
+	sed -e '/set_driving_cell/d' -e '/set_case_analysis .*scan_en/d' $(BANK_SDC) > $(BANK_DIR)/abstract.new/rsp_bank_views.sdc
+	grep -q 'set_case_analysis 0 \[get_ports scan_mode\]' $(BANK_DIR)/abstract.new/rsp_bank_views.sdc
 	ODB=$(BANK_RESULTS)/6_final.odb ABSTRACT_DIR=$(abspath $(BANK_DIR))/abstract.new \
 	  $(call bank_laypnr,flow/rsp_bank/abstract_lef.tcl,$(BANK_DIR)/abstract.new/lef.log)
 	DEF=$(abspath $(BANK_DIR))/final.def SPEF=$(abspath $(BANK_DIR))/abstract.new/rsp_bank_typ.spef \

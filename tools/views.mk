@@ -91,13 +91,12 @@ define views_level
 endef
 
 # The bank's LEF is the abstract that the top was built with. Its Liberty views are
-# written again here, on sign-off's parasitics, because the abstract's timing sessions
-# see no extracted wires (clk_core insertion 0.87 ns there against 1.21 ns at slow).
-# They keep the scan arcs beside the functional ones, as the abstract's do.
+# written again here on sign-off's own parasitics, with scan_en free and scan_mode held
+# at 0 as the abstract's are, so that they keep the scan arcs beside the functional ones.
 views-bank-run:
 	$(call views_level,rsp_bank,$(VIEWS_BANK_ODB),$(VIEWS_BANK_SIGNOFF),$(VIEWS_BANK_GDS),constraints/rsp_bank.sdc,constraints/rsp_bank.sdc)
 	cp $(VIEWS_BANK_LEF) $(views_out)/rsp_bank.lef
-	sed -E -e '/^set_driving_cell/d' -e '/^set_case_analysis/d' $(views_out)/rsp_bank.func.sdc > $(views_out)/logs/rsp_bank.lib.sdc
+	sed -E -e '/^set_driving_cell/d' -e '/^set_case_analysis .*scan_en/d' $(views_out)/rsp_bank.func.sdc > $(views_out)/logs/rsp_bank.lib.sdc
 	$(call views_timing_models,rsp_bank,$(VIEWS_BANK_ODB))
 	rm -rf $(VIEWS_DIR)/rsp_bank
 	mv $(VIEWS_DIR)/rsp_bank.new $(VIEWS_DIR)/rsp_bank
