@@ -30,11 +30,15 @@ export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Floorplan
-# The outline follows from the bank's abstract: two banks and a channel wide, 1.6:1.
-export BANK_CHANNEL = 40
+# The outline holds the four bank dies and the top's content at 54%, 1.6:1. The channel
+# between the bank columns is what the width leaves, at most 40 um, and at least what the
+# south ports need on 70% of the vertical layers' tracks (Metal2 keeps that much after its
+# global-route adjustment).
 export TOP_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 20.16
 export TARGET_UTILIZATION = 54
+export CHANNEL_MOST = 40
+export CHANNEL_TRACK_SHARE = 0.7
 export HARDENED_BLOCKS = rsp_bank
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_replace.tcl
@@ -69,6 +73,9 @@ export SCAN_CHAINS = 16
 export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 
 # Placement
+# Placement runs without timing. Timing-driven placement left 0.15 ns more setup at
+# placement (run R44), but its buffers put about 15,000 um2 more than the outline counts
+# ahead of the utilization measurement: 55.3% (run R46) against 54.4% without (run R47).
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
@@ -81,7 +88,9 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Clock tree
 # Clusters of eight keep every tree net within the library's fanout limit of 8.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -apply_ndr none
+# The tree is built for skew alone. Built against the data paths, it spread the top's
+# registers over 0.200 ns by its own estimate, and over 0.106 ns without (run R44).
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -apply_ndr none -no_timing
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
