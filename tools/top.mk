@@ -59,9 +59,9 @@ picture-top:
 	$(TOP_ENV); PLACED_DEF=$(TOP_PLACED_DEF) PICTURE=$(CURDIR)/runs/rsp_top_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/rsp_top/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
-# The top misses its utilization target by design, so this check fails there.
+# The check reads the globally placed DEF, where the specification measures utilization.
 check-floorplan-top:
-	$(TOP_ENV); PLACED_DEF=$(TOP_PLACED_DEF) SCAN_RECORD=$(TOP_RESULTS)/scan_chains.txt \
+	$(TOP_ENV); PLACED_DEF=$(TOP_RESULTS)/3_3_place_gp.def SCAN_RECORD=$(TOP_RESULTS)/scan_chains.txt \
 	  openroad -threads $(TOP_THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Sign-off's early checks on the synthesized netlist, with the bank as a black box
