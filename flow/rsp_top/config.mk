@@ -102,10 +102,16 @@ export SCAN_BUFFER_CELL = sg13g2_buf_4
 export CLOCK_PAD_CELL = sg13g2_dlygate4sd1_1
 export CLOCK_PAD_BUFFER = sg13g2_buf_2
 # On the routed wires the chain's delay cells are lengthened until clk_fab's mean arrival
-# leads the top's clk_core mean by this much. Flat, clk_core spans 2.624 to 3.190 ns at
-# slow with a top mean of 2.639 ns (run R37), so its middle lies 0.27 ns after that mean.
+# leads the top's clk_core mean by this much. With the banks delayed as below, the flat
+# clk_core range is the top's own, whose mean lies near its middle, so clk_fab aims at it.
 export CLOCK_PAD_LONG_CELL = sg13g2_dlygate4sd2_1
-export CLOCK_PAD_LEAD = 0.2
+export CLOCK_PAD_LEAD = 0.0
+# Behind the tree, each bank's clock pin is delayed by this time at slow. On sign-off's
+# parasitics the banks' registers ended 0.44 ns before the top's earliest (run R48), where
+# the tree's own estimate had them balanced.
+export CLOCK_BALANCE_CELL = sg13g2_dlygate4sd2_1
+export CLOCK_BALANCE_BUFFER = sg13g2_buf_8
+export BANK_CLOCK_DELAY = 0.45
 
 # Routing
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
