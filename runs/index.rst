@@ -327,3 +327,83 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 480,526
+   * - R44
+     - rsp_top
+     - before 092912e
+     - 54% outline, tree for skew alone: checks of sign-off pass
+     - +0.328
+     - 0
+     - +0.046
+     -
+     -
+     -
+   * - R45
+     - rsp_top
+     - before 092912e
+     - bank views with wires: rst_core_n misses through the test-mode arc
+     - -0.253 (flow)
+     - -0.504 (flow)
+     - +0.095 (flow)
+     -
+     -
+     -
+   * - R46
+     - rsp_top
+     - before 092912e
+     - timing-driven placement: 55.3%, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R47
+     - rsp_top
+     - 092912e
+     - placement without timing, scan_mode held in the bank views
+     - +0.464 (flow)
+     - 0
+     - +0.091 (flow)
+     -
+     -
+     -
+   * - R48
+     - rsp_top
+     - 092912e
+     - whole sign-off of R47: levels and LVS fail on the bank's new GDS; flat skew 0.988 ns
+     - +0.186
+     - 0
+     - +0.082
+     -
+     - 0
+     - 478,770
+   * - R49
+     - rsp_top
+     - cc208ec
+     - banks' clock pins delayed 0.44 ns
+     - +0.339 (flow)
+     - 0
+     - +0.094 (flow)
+     -
+     -
+     -
+   * - R50
+     - rsp_bank
+     - cc208ec
+     - whole sign-off of the bank's GDS again: SIGNOFF PASS
+     - +0.694
+     - 0
+     - +0.050
+     -
+     - 0
+     - 383,016
+   * - R51
+     - rsp_top
+     - cc208ec
+     - whole sign-off of R49: SIGNOFF PASS
+     - +0.230
+     - 0
+     - +0.084
+     -
+     - 0
+     - 481,286

@@ -1,0 +1,559 @@
+Bismuth-RSP integration notes
+=============================
+
+``rsp_top`` is the Bismuth-RSP block as a chip places it, a single hard
+macro in IHP SG13G2 that contains the four hardened correlator banks
+(``rsp_bank``) and the four profile SRAMs. You integrate it from the views
+that ``make views`` writes, and you drive its ports as *Bismuth-RSP
+interface* specifies. Every figure below names the run that made it.
+runs/index.rst gives the commit of each run, and the records in runs/ give
+the reports.
+
+Views
+-----
+
+``make views`` writes the views of both levels from the routed layouts and
+from the parasitics that sign-off extracted, into build/views/rsp_top/ and
+build/views/rsp_bank/. A level's files are written into a folder
+``LEVEL.new`` and moved into place only when all of them exist, so a view
+folder that you find is complete. The log of each step is kept in its
+logs/ subfolder. Write the views only from a layout that has passed the
+whole sign-off (see Open items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in build/views/rsp_top/
+     - Contents
+     - Read by
+   * - ``rsp_top.gds``
+     - the final layout, with the banks and the SRAMs merged into it
+     - the chip's GDS merge, DRC and LVS
+   * - ``rsp_top.lef``
+     - abstract with the outline, the pins and the obstructions, supply
+       pins on TopMetal2 alone
+     - floorplanning, placement and the router
+   * - ``rsp_top_slow.lib``, ``rsp_top_typ.lib``, ``rsp_top_fast.lib``
+     - timing model of one corner each, functional (``scan_en`` and
+       ``scan_mode`` held at 0)
+     - static timing and synthesis of the chip, power at typ
+   * - ``rsp_top.v``
+     - routed netlist without supply pins, physical-only cells left out
+     - flat static timing, gate-level simulation, equivalence checking
+   * - ``rsp_top.pg.v``
+     - the same netlist with supply pins
+     - LVS and simulation with supplies
+   * - ``rsp_top_slow.spef``, ``rsp_top_typ.spef``, ``rsp_top_fast.spef``
+     - the parasitics that the level was signed off on
+     - flat static timing, with the netlist
+   * - ``rsp_top.func.sdc``, ``rsp_top.shift.sdc``
+     - the constraints of each mode, written out resolved on the routed
+       layout
+     - flat static timing of the block inside the chip
+
+Sign-off extracts the wires once and scales their capacitance for each
+corner, by 1.12 at slow for maximum RC, by 1 at typ and by 0.88 at fast for
+minimum RC.
+
+======  ==============  ==============  ==========
+Corner  Standard cells  SRAMs           Wires
+======  ==============  ==============  ==========
+slow    1.08 V, 125 C   1.08 V, 125 C   maximum RC
+typ     1.20 V, 25 C    1.20 V, 25 C    nominal
+fast    1.32 V, -40 C   1.32 V, -55 C   minimum RC
+======  ==============  ==============  ==========
+
+The committed constraints in constraints/ source a Tcl file of the
+sign-off command that lies outside this repository. The views' SDC files
+have it resolved: every port delay names its reference pin, nothing is sourced, and
+the driving cell carries no library name, so the same file reads at every
+corner. Use these files and not the committed ones.
+
+The bank's views in build/views/rsp_bank/ carry the same names with
+``rsp_bank``. You need them only to time, simulate or check the top flat,
+because the top's GDS already holds the banks and its netlist instantiates
+``rsp_bank`` four times (``g_bank[0].u_bank`` to ``g_bank[3].u_bank``).
+For flat timing, read the bank's netlist once and its SPEF once for each
+instance with ``read_spef -path``. The bank's LEF is the abstract that the
+top was built with, and its Liberty views keep the scan arcs beside the
+functional ones (``scan_en`` free, ``scan_mode`` held at 0). The top's
+Liberty views have no scan arcs, so time shift from the netlist, the SPEF
+and ``rsp_top.shift.sdc``.
+
+``make views-check`` reads every view back and stops at the first view
+that fails. It checks that each LEF macro is of class BLOCK, has
+the routed die's size and a pin for every netlist port in the same
+direction, and that its supply pins lie on one layer alone (TopMetal2 at
+the top, TopMetal1 in the bank). It loads each Liberty view, and at every
+corner and mode it reads the netlist with its SPEF and SDC, fails on a
+loaded net without parasitics or an SDC name that matches nothing, and
+reports the worst setup and hold slack. Finally it compares the top's
+Liberty arcs with the top's own timing at each corner, bus by bus. Its logs
+are in build/views/check/.
+
+Outline and pins
+----------------
+
+==================================  =============================  ==========================
+Item                                rsp_top (R49 layout)           rsp_bank (abstract of the
+                                                                   R35 layout)
+==================================  =============================  ==========================
+Die                                 3,514.56 x 2,215.08 um         1,722.72 x 880.74 um
+Core                                3,474.24 x 2,169.72 um         1,702.56 x 858.06 um
+Margin from die to core, x and y    20.16 and 22.68 um             10.08 and 11.34 um
+Signal pins                         286 on the west, east and      205 on the north edge,
+                                    south edges, Metal2 to Metal4  Metal4
+Supply pins                         ``VDD``, ``VSS`` on TopMetal2  ``VDD``, ``VSS`` on
+                                                                   TopMetal1
+Signal routing inside               Metal2 to Metal5               Metal2 to Metal5
+Placement halo inside               20 um round each bank and      4 um round each phase SRAM
+                                    profile SRAM
+==================================  =============================  ==========================
+
+The top's outline is that of run R49. It is sized from the top's own
+content at 54% utilization plus the four bank dies, at 1.6:1, so it moves a
+little with the netlist. The LEF in the views is the binding outline.
+
+rsp_top
+~~~~~~~
+
+The banks stand in a 2x2 at the corners of the core. Banks 0 and 1 form the
+southern row and banks 2 and 3 the northern one, each row from west to
+east, and the northern pair is mirrored (MX) so that every bank's pins face
+the central band. In R49 the band is 408.24 um high (y = 903.42 to
+1,311.66 um) and the channel between the bank columns is 28.80 um wide
+(x = 1,742.88 to 1,771.68 um). The band holds the top's logic and, at its
+east end, the four profile SRAMs in a 2x2. The bank halos cover the channel,
+so no cell is placed in it and it carries only the south ports' wires.
+
+=====  ======================================  =====  =================  ===========================
+Edge   Ports                                   Count  Layer              Span in R49
+=====  ======================================  =====  =================  ===========================
+west   ``smp_*``, ``clk_smp``, ``rst_smp_n``   51     Metal3             y = 903.42 to 1,311.66 um
+east   ``cmd_*``, ``res_*``, ``prf_*``,        181    Metal3             y = 903.42 to 1,311.66 um
+       ``clk_core``, ``rst_core_n``,
+       ``clk_fab``, ``rst_fab_n``
+south  ``ring_*``, ``clk_ring``,               54     Metal2 and Metal4  x = 1,714.08 to 1,800.00 um
+       ``rst_ring_n``, ``scan_*``
+north  none                                    0
+=====  ======================================  =====  =================  ===========================
+
+Each pin is 0.72 x 0.20 um on Metal3 and 0.20 x 0.72 um on Metal2 and
+Metal4, at least one track from the next. The south pins sit at the foot of
+the channel, because the banks block Metal1 to Metal5 and the channel is the
+only way from the south edge to the band.
+
+The block uses Metal1 to Metal5 for signals and TopMetal1 and TopMetal2 for
+its grid. Its LEF keeps every strap that is not a supply pin as an
+obstruction, so route nothing of the chip across the die. The project sets
+no halo outside the die, and the core ring lies inside the margin, between
+4.5 and 16.5 um outside the core.
+
+rsp_bank
+~~~~~~~~
+
+Every bank pin is 0.20 x 0.72 um on Metal4 at the north edge, from
+x = 664.70 to 1,058.50 um. The pins are grouped by interface, from west to
+east the broadcast, the slot ports, the clocks and resets, the window bus,
+the ring and scan, at 1.68 um (four Metal4 tracks) a pin with 10 um between
+groups. The clocks sit near the middle of the edge (``clk_ring`` at
+x = 882.62 um, ``clk_core`` at 885.50 um), where the tree's root starts.
+The abstract obstructs Metal1 to TopMetal1 and leaves TopMetal2 free, which
+the top's straps cross.
+
+Power
+-----
+
+=========  ==========================================  =================================
+Layer      rsp_top                                     rsp_bank
+=========  ==========================================  =================================
+Metal1     rails, 0.44 um, along the rows              rails, 0.44 um, along the rows
+Metal5     horizontal straps, 2.2 um at 37.8 um, each  2.2 um at 20 um over the phase
+           in the middle of a row, and 2.2 um at       SRAMs' Metal4 supply pins
+           15 um over the profile SRAMs' Metal4
+           supply pins
+TopMetal1  vertical straps, 2.2 um at 75.6 um, and a   vertical straps, 4.0 um at 60 um,
+           5 um ring                                   which are the supply pins
+TopMetal2  horizontal straps, 2.2 um at 75.6 um,       none
+           which are the supply pins, and a 5 um
+           ring, with vias to the banks' TopMetal1
+           pins at every crossing
+=========  ==========================================  =================================
+
+A pitch is the distance between two straps of one net. The bank has 28
+TopMetal1 straps of each net, ``VSS`` from x = 38.08 um and ``VDD`` from
+x = 68.08 um. TopMetal2 is the kit's top metal, so no layer of the chip
+passes over the block, and your grid must reach the top's supply pins on
+TopMetal2 from outside the die.
+
+Static IR drop is at most 3% a rail in all, shared as 1.5% inside the bank
+and 1.5% at the top. The top's figure is taken from its TopMetal2 pins held
+at the supply, so the drop in your grid up to those pins is outside the 3%
+and belongs to the chip's own budget.
+
+========  =========================  ============================  ===========================
+Level     Fed at                     Worst drop                    Source
+========  =========================  ============================  ===========================
+rsp_bank  every TopMetal1 strap      0.021%                        sign-off, R50
+rsp_bank  only the crossings with    0.029% on ``VDD`` (0.35 mV),  ``make bank-ir-context`` on
+          the top's TopMetal2        0.028% on ``VSS`` (0.34 mV)   the R49 top and the R50
+          straps                                                   bank, at 1.2 V and 18.72 mW
+rsp_top   its TopMetal2 pins         0.117% (1.40 mV)              sign-off, R51
+========  =========================  ============================  ===========================
+
+Clocks
+------
+
+============  ==========================  =====================  ==============================
+Clock         Source                      Period                 Relation
+============  ==========================  =====================  ==============================
+``clk_core``  system PLL                  7.1428 ns (140 MHz)    reference of the block
+``clk_fab``   the same PLL divided by     14.2856 ns (70 MHz)    rising edges aligned with
+              two, on its own port                               ``clk_core``, paths timed both
+                                                                 ways with no exception
+``clk_smp``   receiver front end          8.0128 ns (124.8 MHz)  asynchronous
+``clk_ring``  its own port                40.0 ns (25 MHz)       asynchronous
+============  ==========================  =====================  ==============================
+
+Setup uncertainty is 3% of each period and hold uncertainty 0.05 ns, with
+5% on-chip variation on cells and nets. ``clk_core`` and ``clk_fab`` share
+no tree inside the block. Deliver them to their ports with the rising edges
+together, because the block times the paths between them as if both ports
+rose at once. How much offset between the two ports those paths tolerate is
+not measured, so time the crossing flat with your trees in place.
+
+Clock arrival and skew
+~~~~~~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the block's registers.
+When the constraints are read after the tree, every port delay gets a
+``-reference_pin``, the clock pin of the register nearest the mean arrival
+of that clock at that corner, and the views' SDC carries those pins. The
+input budget of ``cmd_data``, for example, counts from the moment that
+``clk_core`` reaches that register, not from the edge at the ``clk_core``
+port. Your tree must therefore deliver each clock to the block's port
+earlier than to your own registers on that interface by the block's mean
+arrival, so that both sides see the same edge at the same time. Any
+difference between the two adds to your side of a port path or takes from
+it, one for one.
+
+.. table:: Mean clock arrival that the port budgets count from (ns, sign-off's timing, R51)
+
+   ============  =====  =====  =====
+   Clock         slow   typ    fast
+   ============  =====  =====  =====
+   ``clk_core``  3.157  2.072  1.416
+   ``clk_fab``   2.812  1.795  1.227
+   ``clk_smp``   0.931  0.591  0.401
+   ``clk_ring``  2.387  1.503  1.007
+   ============  =====  =====  =====
+
+The shift mode gives the same arrivals.
+
+``clk_core`` skew is at most 0.6 ns over every register and SRAM clock pin
+of both levels, timed flat at both corners, and the ``clk_fab`` registers
+must lie within the same window. Insertion is at most 5.1 ns. The
+``clk_fab`` tree is padded at its port with delay cells, so that its
+registers fall inside the ``clk_core`` range. These limits cover the block
+alone, and the skew of your tree between the block's clock ports is outside
+them.
+
+.. table:: Flat clock arrival over both levels (ns, make clock-skew on sign-off's parasitics, R51)
+
+   ======  ==============  ==============  ==============  =====  ===========  =========
+   Corner  ``clk_core``,   ``clk_core``,   ``clk_fab``     Skew   Skew with    Insertion
+           top's           banks'                                 ``clk_fab``
+           registers       registers
+   ======  ==============  ==============  ==============  =====  ===========  =========
+   slow    3.096 to 3.663  3.090 to 3.407  2.932 to 3.000  0.573  0.731        3.663
+   fast    1.404 to 1.627  1.453 to 1.605  1.278 to 1.318  0.223  0.349        1.627
+   ======  ==============  ==============  ==============  =====  ===========  =========
+
+The skew check counts 17,758 ``clk_core`` pins (17,722 register and 36 SRAM
+clock pins) and 83 ``clk_fab`` pins. It takes the late arrival at each pin,
+which carries the 5% derate, so compare its figures with each other and not
+with sign-off's means.
+
+Port budgets
+------------
+
+.. table:: Port delays of the functional mode (ns, from constraints/rsp_top.func.sdc)
+
+   ===================================================  ============  ==============  ==============
+   Ports                                                Clock         Input delay,    Output delay,
+                                                                      min and max     min and max
+   ===================================================  ============  ==============  ==============
+   ``smp_valid``, ``smp_data``                          ``clk_smp``   0.0 and 3.6
+   ``cmd_valid``, ``cmd_data``, ``res_ready``           ``clk_core``  0.0 and 3.2
+   ``cmd_ready``, ``res_valid``, ``res_data``           ``clk_core``                  0.0 and 3.6
+   ``prf_valid``, ``prf_addr``                          ``clk_fab``   0.0 and 5.0
+   ``prf_ready``, ``prf_rvalid``, ``prf_rdata``         ``clk_fab``                   0.0 and 7.2
+   ``ring_in_valid``, ``ring_in_data``                  ``clk_ring``  0.0 and 16.0
+   ``ring_out_valid``, ``ring_out_data``                ``clk_ring``                  0.0 and 16.0
+   ``scan_in``                                          ``clk_core``  0.0 and 3.5714
+   ``scan_out``                                         ``clk_core``                  0.0 and 3.5714
+   ===================================================  ============  ==============  ==============
+
+An input's maximum is the time that your side may take from the clock edge
+to the port, and an output's maximum is the time that your side may take
+from the port up to your register, its setup included. A minimum of zero
+assumes no delay on your side for hold. The reset ports have an input delay
+of 0.0 ns against their own clocks and a bound of 7.1428 ns from the port
+to their flops, with no hold check, and ``scan_en`` and ``scan_mode`` are
+held at 0. In shift every signal port has 0.0 and 16.0 ns in and out
+against its own clock.
+
+Every input, clocks included, is driven by ``sg13g2_buf_4`` (pin X) in the
+constraints, and every output drives 20 fF (``set_load 0.020``). Keep your
+drivers at least that strong and your loads no larger, or time the ports
+flat with your own.
+
+Resets
+------
+
+Each clock has its own active-low reset port. A reset asserts
+asynchronously and is released through a two-flop synchronizer in every
+clock domain and level that takes it, and the banks synchronize
+``rst_core_n`` and ``rst_ring_n`` themselves. Your resets therefore need no
+relation to any clock. A reset must be held low for three periods of the
+slowest clock that synchronizes it, so that every synchronizer samples it
+low on at least two edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it does alone
+     - First transfer accepted, at the latest
+   * - ``rst_core_n``
+     - 120 ns
+     - Every ``clk_core`` register of the top and the banks returns to its
+       reset value. The round closes, slots in progress are dropped without
+       a result, the result queue empties, the settings and codes return to
+       their reset values and both FIFO pointers clear. A ring access to a
+       ``clk_core`` register is answered with status 1. The tag counter and
+       the profile store keep their contents.
+     - ``cmd_*`` on the 4th ``clk_core`` edge, ``prf_*`` on the 4th
+       ``clk_fab`` edge
+   * - ``rst_smp_n``
+     - 25 ns
+     - The sample port register, the tag counter and both FIFO pointers
+       clear. An open round closes, and every slot still armed or folding
+       ends with status 4 (aborted).
+     - ``cmd_*`` on the 7th ``clk_core`` edge, because the ``clk_core`` side
+       learns of the reset through two synchronizers in a row
+   * - ``rst_fab_n``
+     - 43 ns
+     - The fabric port registers clear, and a read in flight is lost.
+       Nothing on ``clk_core`` is affected.
+     - ``prf_*`` on the 4th ``clk_fab`` edge
+   * - ``rst_ring_n``
+     - 120 ns
+     - Every ring node clears and a frame in progress is lost. The
+       registers keep their contents.
+     - ``ring_in_*`` on the 4th ``clk_ring`` edge
+
+The edges are counted from the rising edge of the reset port, or of the
+later one where two resets hold a port. You may offer a transfer during the
+reset, and no port accepts one while the logic behind it is in reset. With
+``scan_mode`` high and ``scan_en`` low each synchronized reset follows its
+port, so each limit is two edges shorter.
+
+The testbench's ``reset_min`` run applies every reset at its minimum length,
+alone at several phases of a FIFO write, a ring access and a fabric read,
+and all together in mid-traffic, and checks every slot after it against the
+model. It passes in sign-off's bench check (R51).
+
+Scan
+----
+
+Every flop is a scan flop. The top has 16 chains from ``scan_in[n]`` to
+``scan_out[n]`` on the south edge, and chain 4b + i runs through top flops,
+bank b's chain i and more top flops. Each chain starts on ``clk_core``
+flops, so every ``scan_in`` meets the clock that times it in the functional
+mode, and the hops into and out of the banks stay on ``clk_core``. An
+``sg13g2_dllrq_1`` lockup latch stands wherever a chain changes clock domain
+or crosses a partition edge. Each ``scan_out`` is gated by ``scan_en`` and
+is 0 in the functional mode.
+
+.. table:: Chains (make scan-shift on the R51 layout of the top and the R50 layout of the bank)
+
+   ========  ======  ======================  ==============  ============
+   Level     Chains  Flops a chain           Lockup latches  Shift cycles
+                                             a chain         a chain
+   ========  ======  ======================  ==============  ============
+   rsp_bank  4       888, 888, 888 and 889   0, 0, 0 and 1   888 to 889
+   rsp_top   16      291 to 293 of the       3 or 4          1,179 to
+                     top's, plus the bank's                  1,182
+                     chain
+   ========  ======  ======================  ==============  ============
+
+A full load of the longest chain takes 1,182 cycles at 40 ns, which is
+47.3 us.
+
+==========  ===========  =============  ===========================  ====================
+Mode        ``scan_en``  ``scan_mode``  Clocks                       Resets
+==========  ===========  =============  ===========================  ====================
+functional  0            0              their own periods            timed as above
+shift       1            1              all four ports at 25 MHz     held inactive (1) by
+                                        (40 ns) from the tester, in  the tester
+                                        phase
+==========  ===========  =============  ===========================  ====================
+
+In shift the clock gates are forced open through their test enable, and
+each synchronized reset follows its port. The bank takes the same settings
+in each mode (constraints/rsp_bank.sdc). ``scan_en`` and ``scan_mode`` are
+constant in both modes, so no check times their switching, and a capture
+with ``scan_mode`` high and ``scan_en`` low is timed by neither mode. Allow
+the ``scan_en`` tree to settle between the last shift edge and a capture
+pulse.
+
+Constraints of each mode
+------------------------
+
+Both modes share the uncertainty, the derates, the driving cell and the
+load given above. Each exception carries its reason in the SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - Functional
+     - Shift
+     - Reason
+   * - ``scan_en``, ``scan_mode``
+     - case analysis 0
+     - case analysis 1
+     - In shift every scan flop takes its scan input and the clock gates
+       are open.
+   * - reset ports
+     - 7.1428 ns from the port, ignoring clock latency, no hold check
+     - case analysis 1
+     - The release is synchronized. The tester holds the resets inactive
+       while it shifts, and timed in shift their removal drew hold delay
+       onto nets that the functional recovery checks share.
+   * - ``clk_smp`` and ``clk_ring`` to and from ``clk_core``
+     - 7.1428 ns, ignoring clock latency, no hold check
+     - no hold check into the functional D pins
+     - The crossings pass Gray pointers and handshakes through
+       synchronizers. In shift those D pins carry nothing, and the scan
+       paths keep every check.
+   * - the banks' ``scan_out`` pins
+     - case analysis 0
+     - timed
+     - The banks gate them with ``scan_en``, and the bank's functional
+       views have no arcs for them.
+   * - lockup latches
+     - 7.1428 ns, ignoring clock latency, no hold check
+     - timed
+     - They carry no data while ``scan_en`` is 0.
+
+In the bank's functional mode every ``clk_core`` port has 60% of the period
+outside (4.2857 ns) and the bank keeps 40% between its pin and its flop,
+the ring ports have 16 ns, and the ring crossings and the reset ports are
+bounded as at the top.
+
+Hold buffers
+------------
+
+Hold repair adds buffers and delay cells, and they may take at most 10% of
+a level's standard-cell area. ``make hold-buffers`` traces each one forward
+to the pins it feeds and back to its nearest launch points, and takes its
+rules in order. A buffer with any end at an SRAM pin counts under SRAM
+pins, and one whose ends are all scan data pins counts under scan hops,
+since it serves shift alone. Otherwise an end on the sample, window or
+fabric paths names the class, or failing that the nearest launch point on
+another clock branch does. A buffer left over that serves a scan hop counts
+under scan hops, and the rest under other.
+
+- SRAM pins are the paths from flops into the SRAMs' address, data and
+  enable pins.
+- Sample broadcast covers ``clk_smp``, the ``smp_*`` ports, the ingress and
+  broadcast units and the banks' ``bc_*`` pins.
+- Window buses are the banks' ``win_*`` and ``end_*`` pins.
+- Fabric crossing covers the ``clk_fab`` registers and the ``prf_*`` ports,
+  so it holds the paths between ``clk_core`` and ``clk_fab`` both ways.
+- Scan hops are the chain hops between partitions and clock domains,
+  through the lockup latches and the scan ports.
+- Other is every remaining path, such as the banks' slot pins and the SRAM
+  read data.
+
+.. table:: Hold-buffer area by crossing class (make hold-buffers on the R50 layout of the bank and the R51 layout of the top)
+
+   ================  =====  =========  =====  =====  =========  =====
+   Class             rsp_bank                 rsp_top
+   ----------------  -----------------------  -----------------------
+   \                 Cells  Area       Share  Cells  Area       Share
+                            (um2)                    (um2)
+   ================  =====  =========  =====  =====  =========  =====
+   SRAM pins         320    4,162.2    1.09%  168    2,202.7    0.46%
+   sample broadcast  57     756.6      0.20%  3      21.8       0.00%
+   window buses      1      7.3        0.00%  0      0          0%
+   fabric crossing   0      0          0%     2      21.8       0.00%
+   scan hops         3      21.8       0.01%  174    2,057.5    0.43%
+   other             26     203.2      0.05%  45     350.2      0.07%
+   total             407    5,151.1    1.34%  392    4,654.0    0.97%
+   limit                    38,301.6   10%           48,128.6   10%
+   ================  =====  =========  =====  =====  =========  =====
+
+Idle power
+----------
+
+Idle power must be at most 15% of full-load power at each level, counting
+standard cells only. ``make idle-ratio`` runs the testbench's workload
+(``+test=workload``) on the routed netlists from a fixed random flop state,
+dumps the switching activity of the two windows that the bench prints, and
+reads each window's power at the typical corner with extracted parasitics.
+The SRAMs' power is left out.
+
+The load window runs from ``load_start_ns`` to ``load_end_ns``, from the
+``clk_smp`` edge of group S + 16 to that of group S + 507, where S is the
+start group of the first round's first slot, while all four banks fold
+that slot. The idle window runs from
+``idle_start_ns`` to ``idle_end_ns``, the 21 us gap between the two rounds,
+which opens 20 ``clk_core`` cycles after the first round is closed and its
+profiles read, and in which only the clocks run.
+
+.. table:: Windows of the workload (ns)
+
+   ======  ============================  ============================
+   Window  Sign-off's bench at RTL, R51  make idle-ratio on the
+                                         netlists, R51 layout
+   ======  ============================  ============================
+   load    53,097 to 57,031              52,265 to 56,199
+   idle    164,287 to 185,287            159,816 to 180,816
+   ======  ============================  ============================
+
+.. table:: Idle ratio (make idle-ratio, R51 layout of the top, R50 of the bank)
+
+   ==============================================  ===========  ===========  ======
+   Level                                           Load window  Idle window  Ratio
+   ==============================================  ===========  ===========  ======
+   rsp_bank, ``g_bank[0].u_bank`` (worst of four)  31.768 mW    1.089 mW     3.43%
+   rsp_top, its own cells                          21.136 mW    2.979 mW     14.09%
+   ==============================================  ===========  ===========  ======
+
+Open items
+----------
+
+The design is not yet signed off. ``rsp_bank`` gives SIGNOFF PASS in run
+R50 and ``rsp_top`` in run R51, with their outline goals, but signoff/pending
+lists one of the project's own targets that the R51 layout misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure on R51
+     - Cause
+   * - flat ``clk_core`` skew with ``clk_fab``
+     - 0.731 ns at slow against 0.6 ns (``clk_core`` alone 0.573 ns),
+       0.349 ns at fast
+     - the ``clk_fab`` pad chain is trimmed on the routed wires to the
+       top's ``clk_core`` mean as the router's extraction reads it, which at
+       slow lies about 0.35 ns before sign-off's, so ``clk_fab`` ends before
+       the earliest ``clk_core`` register
+
+The test-mode capture described under Scan stays untimed. Check the Status
+section of README.rst for the current state before you take the views.
