@@ -1,11 +1,10 @@
 # clk_fab padding on the routed wires
 
-# Lengthen the clk_fab pad chain until it leads the clk_core mean
-# The chain is chosen behind the tree on placement estimates, which read the clk_core tree
-# 0.38 ns faster than sign-off at the slow corner and the short clk_fab tree 0.12 ns (run
-# R37). The banks' registers lie about 1.26 ns behind their clock pins, so the flat clk_core
-# range is centred after the top's own mean, and clk_fab is aimed there. Each swap takes a
-# delay cell to the longer one of the same footprint, so no wire moves.
+# Lengthen the clk_fab pad chain until it trails the clk_core mean by CLOCK_PAD_LEAD
+# The chain is chosen behind the tree on placement estimates, and the router's extraction
+# here still reads the clk_core tree about 0.35 ns shorter than sign-off at the slow corner,
+# and the short clk_fab tree little shorter (runs R37 and R51). Each swap takes a delay cell
+# to the longer one of the same footprint, so no wire moves.
 proc ::clock_means {clock} {
   set late 0.0
   set early 0.0

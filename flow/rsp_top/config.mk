@@ -102,10 +102,12 @@ export SCAN_BUFFER_CELL = sg13g2_buf_4
 export CLOCK_PAD_CELL = sg13g2_dlygate4sd1_1
 export CLOCK_PAD_BUFFER = sg13g2_buf_2
 # On the routed wires the chain's delay cells are lengthened until clk_fab's mean arrival
-# leads the top's clk_core mean by this much. With the banks delayed as below, the flat
-# clk_core range is the top's own, whose mean lies near its middle, so clk_fab aims at it.
+# trails the top's clk_core mean by this much on the router's extraction. That extraction
+# reads the clk_core tree about 0.35 ns shorter than sign-off at slow and the short clk_fab
+# tree little shorter, so clk_fab aimed at the mean ended 0.16 ns before the earliest
+# clk_core register (run R51), and 0.45 ns puts it in the middle of the range (run R52).
 export CLOCK_PAD_LONG_CELL = sg13g2_dlygate4sd2_1
-export CLOCK_PAD_LEAD = 0.0
+export CLOCK_PAD_LEAD = 0.45
 # Behind the tree, each bank's clock pin is delayed by this time at slow. On sign-off's
 # parasitics the banks' registers ended 0.44 ns before the top's earliest (run R48), where
 # the tree's own estimate had them balanced.
