@@ -5,7 +5,10 @@ The plan was reviewed before any design work by readers who had no part in
 it and who worked concrete cases through it. Rows DR-1 to DR-13 come from the
 review of the first plan, and rows DR-14 to DR-18 from a second review of the
 plan after those fixes. Every case held for the plan as it then stood, and
-each fix below is part of *Bismuth-RSP plan*.
+each fix below is part of *Bismuth-RSP plan*. Rows DR-19 to DR-25 are cases
+that the closure runs found in the layouts and in the project's own checks;
+each names the runs in runs/ that found and fixed it, and DR-25 is still
+open.
 
 Tests are runs of the top-level testbench, named by the plusarg that selects
 them. Flow runs are sign-off timing at the slow and fast corners and the
@@ -161,3 +164,70 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
      - Each open round is answered with a status-6 result whose timestamp
        gives the tag.
      - ``timebase``
+   * - DR-19
+     - The bank's timing views were written without parasitics (the session
+       extracted the routed bank but never read the result), so the top
+       balanced its tree to a clk_core insertion of 0.87 ns at slow where
+       the bank's registers sit 1.19 to 1.40 ns behind the pin, and flat
+       hold missed by 0.034 ns at fast (R43, R45).
+     - serious
+     - The views are written from the routed bank's extraction with the
+       kit's rules, capacitance 12% up for slow and down for fast, one
+       corner a session with that corner's libraries alone loaded.
+     - ``make views-check``, ``make flat-timing`` (R52)
+   * - DR-20
+     - The views' constraints dropped every case analysis, so ``scan_mode``
+       was free and the test-mode reset bypass became a 2.9 ns
+       ``rst_core_n`` arc that no functional path has; the top missed it by
+       0.25 ns (R45).
+     - serious
+     - The views hold ``scan_mode`` at 0 and leave only ``scan_en`` free;
+       in shift the top holds every reset port constant.
+     - the top's sign-off timing (R53)
+   * - DR-21
+     - The flat check read the constraints before the parasitics, so the
+       register that the port budgets count from was picked without wires,
+       0.16 ns early at fast, and flat hold read 0.07 ns worse than the
+       top's sign-off on the same wires (R43, R44).
+     - serious (check)
+     - The flat check reads every level's parasitics, then the
+       constraints, then the parasitics again.
+     - ``make flat-timing`` (R52)
+   * - DR-22
+     - The top's tree balances the banks by the latency that their views
+       give and its own branches by the placement estimate, which at slow
+       reads them 0.5 to 0.9 ns short of sign-off's extraction. With the
+       views right, the banks' registers ended 0.44 ns before the top's
+       earliest, the flat skew was 0.988 ns at slow and two outputs missed
+       flat setup by 0.225 ns (R48).
+     - serious
+     - Each bank's ``clk_core`` pin gets a buffer and delay cells, 0.45 ns
+       behind the tree, after the tree is built.
+     - ``make clock-skew`` (R52)
+   * - DR-23
+     - The ``clk_fab`` trim aimed at the top's ``clk_core`` mean as the
+       router's extraction reads it, about 0.35 ns shorter than sign-off's,
+       which left ``clk_fab`` 0.16 ns before the earliest ``clk_core``
+       register (flat skew with ``clk_fab`` 0.731 ns, R51).
+     - serious
+     - The trim aims 0.45 ns after that mean (``CLOCK_PAD_LEAD``).
+     - ``make clock-skew`` (R52)
+   * - DR-24
+     - A change to the bank's make include wrote the bank's GDS again with
+       the same layout and a new time stamp, and the top's lvs and levels
+       checks then failed, since no run of the bank had judged that file
+       (R48).
+     - minor (flow)
+     - The bank's whole sign-off runs again whenever its GDS is written,
+       and ``make signoff`` runs the bank's sign-off before the top's.
+     - the top's levels and lvs checks (R53)
+   * - DR-25
+     - The top's own ``clk_core`` branches spread 0.56 ns at slow: the
+       search's ungated and row-gated branches end at 3.09 ns and the
+       profile control's branch with its SRAMs at 3.66 ns. The flat skew
+       passes the 0.6 ns limit with 0.03 ns to spare and misses the plan's
+       0.5 ns aim (R52).
+     - minor (margin)
+     - Open: balancing the profile control's branch against the search's
+       needs a tree change and a new layout of the top.
+     - ``make clock-skew``

@@ -390,15 +390,18 @@ of the SRAM paths below needs it. Gated and ungated branches part at the
 roots, so the tree must balance them within the same target. The bank's tree
 is built first. The top then balances its own registers against the arrival at
 each bank's clock pin plus the insertion inside the bank, read from the bank's
-timing view. The ``clk_fab`` tree is small and is padded to the ``clk_core``
-insertion. The padding is chosen behind the tree, on placement estimates that
-read the ``clk_core`` tree about 0.4 ns faster than sign-off and the short
-``clk_fab`` tree about 0.1 ns faster (run R37). On the routed wires its
-delay cells are therefore lengthened, within their footprint, until the
-``clk_fab`` registers lead the top's ``clk_core`` mean by 0.2 ns. The banks'
-registers lie about 1.26 ns behind their clock pins, so the flat
-``clk_core`` range is centred after the top's mean, and the ``clk_fab``
-registers then sit inside it.
+timing view, whose parasitics come from the kit's extraction rules (run R45).
+The top's tree is built for skew alone. Its placement estimate reads the top's
+own branches 0.5 to 0.9 ns short of sign-off's extraction at slow, while the
+banks' views read them as sign-off does, so each bank's ``clk_core`` pin is
+then delayed 0.45 ns behind the tree by a buffer and delay cells (runs R48 and
+R49). The ``clk_fab`` tree is small and is padded to the ``clk_core``
+insertion. The padding is chosen behind the tree, and on the routed wires its
+delay cells are lengthened, within their footprint, until the ``clk_fab``
+registers trail the top's ``clk_core`` mean by 0.45 ns on the router's
+extraction, which reads the ``clk_core`` tree about 0.35 ns shorter than
+sign-off (run R52). The ``clk_fab`` registers then sit inside the flat
+``clk_core`` range.
 
 SRAM timing
 ~~~~~~~~~~~
