@@ -69,6 +69,16 @@ have it resolved: every port delay names its reference pin, nothing is sourced, 
 the driving cell carries no library name, so the same file reads at every
 corner. Use these files and not the committed ones.
 
+Each view SDC names one reference pin for each clock's port budgets,
+picked with all three corners loaded, while sign-off picks the register
+nearest the mean at each corner alone. At the other corners that register
+can lie a little off the mean: in the release run R54 the shift mode's
+``clk_core`` reference pin arrives 1.480 ns at fast against sign-off's
+mean of 1.414 ns, so ``make views-check`` reads the top's shift hold at
+fast as +0.032 ns (``u_ring_node`` to ``scan_out[1]``) where sign-off reads
++0.084 ns, and its functional setup at slow as +0.190 ns against +0.205 ns.
+The views' figures are the stricter ones.
+
 The bank's views in build/views/rsp_bank/ carry the same names with
 ``rsp_bank``. You need them only to time, simulate or check the top flat,
 because the top's GDS already holds the banks and its netlist instantiates
@@ -95,8 +105,8 @@ Outline and pins
 ----------------
 
 ==================================  =============================  ==========================
-Item                                rsp_top (R49 layout)           rsp_bank (abstract of the
-                                                                   R35 layout)
+Item                                rsp_top (R54 layout)           rsp_bank (abstract of the
+                                                                   R54 layout)
 ==================================  =============================  ==========================
 Die                                 3,514.56 x 2,215.08 um         1,722.72 x 880.74 um
 Core                                3,474.24 x 2,169.72 um         1,702.56 x 858.06 um
@@ -110,7 +120,7 @@ Placement halo inside               20 um round each bank and      4 um round ea
                                     profile SRAM
 ==================================  =============================  ==========================
 
-The top's outline is that of run R49. It is sized from the top's own
+The top's outline is that of the release run R54. It is sized from the top's own
 content at 54% utilization plus the four bank dies, at 1.6:1, so it moves a
 little with the netlist. The LEF in the views is the binding outline.
 
@@ -120,14 +130,14 @@ rsp_top
 The banks stand in a 2x2 at the corners of the core. Banks 0 and 1 form the
 southern row and banks 2 and 3 the northern one, each row from west to
 east, and the northern pair is mirrored (MX) so that every bank's pins face
-the central band. In R49 the band is 408.24 um high (y = 903.42 to
+the central band. In R54 the band is 408.24 um high (y = 903.42 to
 1,311.66 um) and the channel between the bank columns is 28.80 um wide
 (x = 1,742.88 to 1,771.68 um). The band holds the top's logic and, at its
 east end, the four profile SRAMs in a 2x2. The bank halos cover the channel,
 so no cell is placed in it and it carries only the south ports' wires.
 
 =====  ======================================  =====  =================  ===========================
-Edge   Ports                                   Count  Layer              Span in R49
+Edge   Ports                                   Count  Layer              Span in R54
 =====  ======================================  =====  =================  ===========================
 west   ``smp_*``, ``clk_smp``, ``rst_smp_n``   51     Metal3             y = 903.42 to 1,311.66 um
 east   ``cmd_*``, ``res_*``, ``prf_*``,        181    Metal3             y = 903.42 to 1,311.66 um
@@ -194,11 +204,11 @@ and belongs to the chip's own budget.
 ========  =========================  ============================  ===========================
 Level     Fed at                     Worst drop                    Source
 ========  =========================  ============================  ===========================
-rsp_bank  every TopMetal1 strap      0.021%                        sign-off, R50
+rsp_bank  every TopMetal1 strap      0.021%                        sign-off, R54
 rsp_bank  only the crossings with    0.029% on ``VDD`` (0.35 mV),  ``make bank-ir-context`` on
-          the top's TopMetal2        0.028% on ``VSS`` (0.34 mV)   the R49 top and the R50
+          the top's TopMetal2        0.028% on ``VSS`` (0.34 mV)   the R54 top and bank
           straps                                                   bank, at 1.2 V and 18.72 mW
-rsp_top   its TopMetal2 pins         0.117% (1.40 mV)              sign-off, R51
+rsp_top   its TopMetal2 pins         0.117% (1.40 mV)              sign-off, R54
 ========  =========================  ============================  ===========================
 
 Clocks
@@ -237,16 +247,22 @@ arrival, so that both sides see the same edge at the same time. Any
 difference between the two adds to your side of a port path or takes from
 it, one for one.
 
-.. table:: Mean clock arrival that the port budgets count from (ns, sign-off's timing, R51)
+.. table:: Mean clock arrival that the port budgets count from (ns, sign-off's timing of the top, release run R54)
 
    ============  =====  =====  =====
    Clock         slow   typ    fast
    ============  =====  =====  =====
-   ``clk_core``  3.157  2.072  1.416
-   ``clk_fab``   2.812  1.795  1.227
-   ``clk_smp``   0.931  0.591  0.401
-   ``clk_ring``  2.387  1.503  1.007
+   ``clk_core``  3.152  2.069  1.414
+   ``clk_fab``   3.207  2.061  1.418
+   ``clk_smp``   0.931  0.591  0.400
+   ``clk_ring``  2.390  1.505  1.008
    ============  =====  =====  =====
+
+The bank's own sign-off gives means of 1.255, 0.794 and 0.525 ns for
+``clk_core`` and 1.258, 0.777 and 0.507 ns for ``clk_ring`` at slow, typ
+and fast, from its clock pins (R54). Inside the top each bank's
+``clk_core`` pin is reached through the top's tree and a buffer and delay
+cells, so these figures matter only where you take the bank alone.
 
 The shift mode gives the same arrivals.
 
@@ -258,15 +274,15 @@ registers fall inside the ``clk_core`` range. These limits cover the block
 alone, and the skew of your tree between the block's clock ports is outside
 them.
 
-.. table:: Flat clock arrival over both levels (ns, make clock-skew on sign-off's parasitics, R51)
+.. table:: Flat clock arrival over both levels (ns, make clock-skew on sign-off's parasitics, R54)
 
    ======  ==============  ==============  ==============  =====  ===========  =========
    Corner  ``clk_core``,   ``clk_core``,   ``clk_fab``     Skew   Skew with    Insertion
            top's           banks'                                 ``clk_fab``
            registers       registers
    ======  ==============  ==============  ==============  =====  ===========  =========
-   slow    3.096 to 3.663  3.090 to 3.407  2.932 to 3.000  0.573  0.731        3.663
-   fast    1.404 to 1.627  1.453 to 1.605  1.278 to 1.318  0.223  0.349        1.627
+   slow    3.093 to 3.657  3.087 to 3.404  3.345 to 3.417  0.570  0.570        3.657
+   fast    1.402 to 1.625  1.452 to 1.604  1.478 to 1.516  0.223  0.223        1.625
    ======  ==============  ==============  ==============  =====  ===========  =========
 
 The skew check counts 17,758 ``clk_core`` pins (17,722 register and 36 SRAM
@@ -363,7 +379,7 @@ port, so each limit is two edges shorter.
 The testbench's ``reset_min`` run applies every reset at its minimum length,
 alone at several phases of a FIFO write, a ring access and a fabric read,
 and all together in mid-traffic, and checks every slot after it against the
-model. It passes in sign-off's bench check (R51).
+model. It passes in sign-off's bench check (R54).
 
 Scan
 ----
@@ -377,7 +393,7 @@ mode, and the hops into and out of the banks stay on ``clk_core``. An
 or crosses a partition edge. Each ``scan_out`` is gated by ``scan_en`` and
 is 0 in the functional mode.
 
-.. table:: Chains (make scan-shift on the R51 layout of the top and the R50 layout of the bank)
+.. table:: Chains (make scan-shift on the R54 layouts)
 
    ========  ======  ======================  ==============  ============
    Level     Chains  Flops a chain           Lockup latches  Shift cycles
@@ -479,7 +495,7 @@ under scan hops, and the rest under other.
 - Other is every remaining path, such as the banks' slot pins and the SRAM
   read data.
 
-.. table:: Hold-buffer area by crossing class (make hold-buffers on the R50 layout of the bank and the R51 layout of the top)
+.. table:: Hold-buffer area by crossing class (make hold-buffers on the R54 layouts)
 
    ================  =====  =========  =====  =====  =========  =====
    Class             rsp_bank                 rsp_top
@@ -487,14 +503,14 @@ under scan hops, and the rest under other.
    \                 Cells  Area       Share  Cells  Area       Share
                             (um2)                    (um2)
    ================  =====  =========  =====  =====  =========  =====
-   SRAM pins         320    4,162.2    1.09%  168    2,202.7    0.46%
+   SRAM pins         320    4,162.2    1.09%  170    2,222.6    0.46%
    sample broadcast  57     756.6      0.20%  3      21.8       0.00%
    window buses      1      7.3        0.00%  0      0          0%
-   fabric crossing   0      0          0%     2      21.8       0.00%
+   fabric crossing   0      0          0%     90     870.9      0.18%
    scan hops         3      21.8       0.01%  174    2,057.5    0.43%
    other             26     203.2      0.05%  45     350.2      0.07%
-   total             407    5,151.1    1.34%  392    4,654.0    0.97%
-   limit                    38,301.6   10%           48,128.6   10%
+   total             407    5,151.1    1.34%  482    5,523.0    1.15%
+   limit                    38,301.6   10%           48,208.1   10%
    ================  =====  =========  =====  =====  =========  =====
 
 Idle power
@@ -518,14 +534,14 @@ profiles read, and in which only the clocks run.
 .. table:: Windows of the workload (ns)
 
    ======  ============================  ============================
-   Window  Sign-off's bench at RTL, R51  make idle-ratio on the
-                                         netlists, R51 layout
+   Window  Sign-off's bench at RTL, R54  make idle-ratio on the
+                                         netlists, R54 layouts
    ======  ============================  ============================
    load    53,097 to 57,031              52,265 to 56,199
    idle    164,287 to 185,287            159,816 to 180,816
    ======  ============================  ============================
 
-.. table:: Idle ratio (make idle-ratio, R51 layout of the top, R50 of the bank)
+.. table:: Idle ratio (make idle-ratio, R54 layouts)
 
    ==============================================  ===========  ===========  ======
    Level                                           Load window  Idle window  Ratio
@@ -537,23 +553,30 @@ profiles read, and in which only the clocks run.
 Open items
 ----------
 
-The design is not yet signed off. ``rsp_bank`` gives SIGNOFF PASS in run
-R50 and ``rsp_top`` in run R51, with their outline goals, but signoff/pending
-lists one of the project's own targets that the R51 layout misses.
+Both levels are signed off and released. ``rsp_bank`` and ``rsp_top`` give
+SIGNOFF PASS in the release run R54, a clean ``make signoff`` of commit
+6f99531, and again under the release bars (R55), with their outline goals;
+signoff/pending is empty and every one of the project's own checks passes
+on those layouts.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on R51
-     - Cause
+     - Figure on R54
+     - Note
    * - flat ``clk_core`` skew with ``clk_fab``
-     - 0.731 ns at slow against 0.6 ns (``clk_core`` alone 0.573 ns),
-       0.349 ns at fast
-     - the ``clk_fab`` pad chain is trimmed on the routed wires to the
-       top's ``clk_core`` mean as the router's extraction reads it, which at
-       slow lies about 0.35 ns before sign-off's, so ``clk_fab`` ends before
-       the earliest ``clk_core`` register
+     - 0.570 ns at slow against the 0.6 ns limit, 0.223 ns at fast
+     - passes with 0.03 ns to spare at slow, short of the plan's 0.5 ns
+       aim: the top's own search branches end at 3.09 ns and the profile
+       control's branch with its SRAMs at 3.66 ns
+   * - the test-mode capture
+     - not timed
+     - a capture with ``scan_mode`` high and ``scan_en`` low is timed by
+       neither mode (see Scan)
+   * - offset between the ``clk_core`` and ``clk_fab`` ports
+     - not measured
+     - time the crossing flat with your trees in place (see Clocks)
 
-The test-mode capture described under Scan stays untimed. Check the Status
-section of README.rst for the current state before you take the views.
+Check the Status section of README.rst for the current state before you
+take the views.

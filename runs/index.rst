@@ -407,3 +407,43 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 481,286
+   * - R52
+     - rsp_top
+     - 3934d2e
+     - R49 with the ``clk_fab`` trim 0.45 ns after the top's ``clk_core`` mean; flat skew 0.570 ns
+     - +0.331 (flow)
+     - 0
+     - +0.094 (flow)
+     -
+     -
+     -
+   * - R53
+     - rsp_top
+     - 3934d2e
+     - whole sign-off of R52: SIGNOFF PASS
+     - +0.205
+     - 0
+     - +0.084
+     -
+     - 0
+     - 482,081
+   * - R54
+     - both levels
+     - 6f99531
+     - release: ``make signoff`` from a clean checkout with an empty build folder; both SIGNOFF PASS, every own check passes, layouts equal R50's and R52's byte for byte
+     - +0.694 bank, +0.205 top
+     - 0
+     - +0.050 bank, +0.084 top
+     -
+     - 0
+     - 383,016 bank, 482,081 top
+   * - R55
+     - both levels
+     - 6f99531
+     - ``signoff run --release`` on R54's build: both SIGNOFF PASS under the release bars
+     - +0.694 bank, +0.205 top
+     - 0
+     - +0.050 bank, +0.084 top
+     -
+     - 0
+     - 383,016 bank, 482,081 top
