@@ -50,7 +50,8 @@ CHECK_ENV = CHECK_DIR=$(CHECK_DIR) CHECK_THREADS=$(CHECK_THREADS) \
   LIBS_SLOW="$(CHECK_LIBS_SLOW)" LIBS_FAST="$(CHECK_LIBS_FAST)" \
   BANK_LEFS="$(CHECK_BANK_LEFS)" TOP_LEFS="$(CHECK_TOP_LEFS)" \
   BANK_DEF=$(CHECK_BANK_DEF) TOP_DEF=$(CHECK_TOP_DEF) \
-  BANK_GLOBAL_DEF=$(CHECK_BANK_GLOBAL) TOP_GLOBAL_DEF=$(CHECK_TOP_GLOBAL)
+  BANK_GLOBAL_DEF=$(CHECK_BANK_GLOBAL) TOP_GLOBAL_DEF=$(CHECK_TOP_GLOBAL) \
+  $(if $(CHECK_ECO_DEF),ECO_ROUTED_DEF=$(CHECK_ECO_DEF) RELEASED_ROUTED_DEF=$(CHECK_RELEASED_DEF))
 
 # Netlist and parasitics of one level, linked from sign-off or estimated from a DEF
 # A level without a DEF gets no view, and the checks that read it fail.
@@ -132,7 +133,7 @@ hold-buffers-run:
 
 # Utilization of each level after global placement
 utilization:
-	$(call check_stage,utilization,scripts/utilization.tcl,$(wildcard $(CHECK_BANK_GLOBAL) $(CHECK_TOP_GLOBAL) $(CHECK_BANK_LEFS) $(CHECK_TOP_LEFS)))
+	$(call check_stage,utilization,scripts/utilization.tcl,$(wildcard $(CHECK_BANK_GLOBAL) $(CHECK_TOP_GLOBAL) $(CHECK_BANK_LEFS) $(CHECK_TOP_LEFS) $(CHECK_ECO_DEF) $(CHECK_RELEASED_DEF)))
 
 utilization-run:
 	$(call check_run,scripts/utilization.tcl)

@@ -98,6 +98,27 @@ foreach {level def lefs hardened} [list \
     puts [format "utilization: %-8s %d cells %.0f um2, %d SRAMs %.0f um2, core %.0f um2 less %d hardened blocks %.0f um2" \
       $level $cells $cell_area $srams $sram_area $core_area $blocks $block_area]
   }
+  # Add what an ECO changed on the routed top
+  # The specification measures utilization after global placement, which an ECO on the
+  # routed layout does not repeat. The cell area that the ECO adds to the routed layout,
+  # less what it sweeps, is added to the released top's figure.
+  if {$level eq "rsp_top" && [info exists ::env(ECO_ROUTED_DEF)]} {
+    set areas {}
+    foreach routed [list [setting RELEASED_ROUTED_DEF] [setting ECO_ROUTED_DEF]] {
+      if {![file exists $routed]} {
+        finish utilization "FAIL no routed DEF at $routed"
+      }
+      set routed_figures [run_session [list openroad -threads [setting CHECK_THREADS] -no_init -no_splash -exit $script] [list \
+        FLAT_SESSION utilization LEVEL_DEF $routed LEVEL_LEFS $lefs HARDENED_BLOCKS $hardened]]
+      require_figures utilization $level $routed_figures {cells cell_area}
+      lappend areas [dict get $routed_figures cell_area]
+      puts [format "utilization: %-8s routed %s: %d cells %.0f um2" $level $routed [dict get $routed_figures cells] [dict get $routed_figures cell_area]]
+    }
+    set added [expr {[lindex $areas 1] - [lindex $areas 0]}]
+    set utilization [expr {$utilization + 100.0 * $added / $free}]
+    puts [format "utilization: %-8s the ECO adds %.1f um2 of cells to the routed layout" $level $added]
+  }
+
   set target [dict get $targets $level]
   puts [format "utilization: %-8s %.1f%% against the specification's %.0f%%" $level $utilization $target]
   if {abs($utilization - $target) > $tolerance} {
