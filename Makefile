@@ -31,17 +31,19 @@ endef
 
 .PHONY: help ci signoff
 help:
-	@echo "Targets: ci signoff synth-bank count-bank place-bank ci-bank equiv-bank check-floorplan-bank abstract-bank early-bank synth-top place-top early-top"
+	@echo "Targets: ci signoff synth-bank count-bank place-bank ci-bank equiv-bank check-floorplan-bank abstract-bank early-bank synth-top place-top early-top eco1-source eco1-final signoff-eco1 eco1-checks eco1-views"
 
 # Checks that run on every landing
 ci:
 	bash scripts/ci.sh
 
 # Every level from the checkout to GDS, its whole sign-off, and the project's
-# own checks; each runs even when one before it fails.
+# own checks, then ECO 1 on the released top with its sign-off, checks and views;
+# each runs even when one before it fails.
 signoff:
 	status=0; \
-	for target in signoff-bank signoff-top views checks scan-shift four-state idle-ratio bank-ir-context; do \
+	for target in signoff-bank signoff-top views checks scan-shift four-state idle-ratio bank-ir-context \
+	  signoff-eco1 eco1-checks eco1-views; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

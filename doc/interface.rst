@@ -464,8 +464,11 @@ With abs(x) the absolute value and all shifts arithmetic:
 1. magnitude: mag[tau] = (max(abs(I), abs(Q)) + (min(abs(I), abs(Q)) >> 1)) >> 5, an
    18-bit unsigned value;
 2. noise floor: noise = (sum of the 64 magnitudes) >> 6;
-3. threshold: thr = min(262143, (noise * THRESHOLD) >> 3), with THRESHOLD
-   the register's value when the search takes the window's first tap;
+3. threshold: thr = max(16 FLOOR, min(262143, (noise * THRESHOLD) >> 3)),
+   with THRESHOLD and FLOOR the fields of register THRESHOLD when the search
+   takes the window's first tap. FLOOR is present from release 1.1; in
+   release 1.0 the threshold is min(262143, (noise * THRESHOLD) >> 3), which
+   is the same value as FLOOR = 0;
 4. peak: P is the lowest tap with the largest magnitude;
 5. leading edge:
 
@@ -603,7 +606,9 @@ Top registers (hop 0):
      - THRESHOLD
      - read, write
      - 24
-     - 7:0 threshold factor in eighths of the noise floor; 31:8 read 0
+     - 7:0 threshold factor in eighths of the noise floor; 15:8 FLOOR,
+       the least threshold in steps of 16 magnitude units, reset 0 (from
+       release 1.1; 15:8 read 0 in release 1.0); 31:16 read 0
    * - 0x02
      - SCALE
      - read, write
@@ -640,9 +645,9 @@ Bank registers (hop b+1):
        waiting for the search; 31:3 read 0
 
 Settings take effect only between slots. The bank copies its code into the
-correlator when a slot is armed, and the search takes THRESHOLD and SCALE
-with a window's first tap, so a write during a slot changes nothing for that
-slot and applies to the next.
+correlator when a slot is armed, and the search takes THRESHOLD (both its
+fields) and SCALE with a window's first tap, so a write during a slot changes
+nothing for that slot and applies to the next.
 
 Latency
 -------

@@ -743,6 +743,148 @@ crossings below. The hold-buffer script reports the area in these classes.
    * - other
      - every other path
 
+ECO 1: threshold floor
+----------------------
+
+Release 1.1 adds a floor to the first-path threshold, as a functional ECO on
+release 1.0's routed top. The threshold follows the noise floor alone in 1.0,
+so in a quiet channel it is a few magnitude steps and one noise tap ahead of
+the first path can be taken as the leading edge. FLOOR, in bits 15:8 of the
+top register THRESHOLD, raises the threshold to at least 16 times its value
+(see Search in the interface specification). The banks are not touched.
+
+Function
+~~~~~~~~
+
+The patch ``eco/eco1-rtl.patch`` changes four modules that only the top
+instantiates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+   * - ``rsp_top_registers``
+     - 8-bit register ``floor``, written with the factor from bits 15:8, reset 0, read back in bits 15:8
+   * - ``rsp_top``
+     - wires ``floor`` from the registers to the search
+   * - ``rsp_search``
+     - ``threshold_floor`` takes ``floor`` with the threshold factor at the window's first tap
+   * - ``rsp_peak_edge``
+     - ``threshold`` takes the larger of the clamped product and ``threshold_floor`` times 16
+
+With FLOOR at 0 the larger value is always the clamped product, so every
+result and register read equals release 1.0's. The package, the ring node
+and every bank module are unchanged, so the bank's netlist, layout and
+sign-off are release 1.0's.
+
+Patch size and targets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the released settings. The synthesizer
+restructures logic far from the change as well: 2,887 register inputs
+outside the patch have cones of another structure but the same function. The
+ECO therefore copies only the cones of the registers that the patch changes,
+which ``eco/eco1-registers.txt`` names (``threshold`` in the peak and edge
+unit, and ``access_read_data`` bits 15:8), and of the 16 new flops. Sign-off's
+equivalence check proves the result against the patched synthesis register
+by register, so a register left off that list fails there.
+
+``make eco1-patch`` gives the patch's size from the two netlists alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Count
+   * - new flops
+     - 16
+   * - changed register inputs
+     - 26
+   * - copied combinational cells
+     - 288
+   * - released nets that the copied cones read
+     - 125
+   * - released cells that only the replaced cones use
+     - 123
+
+The targets of ``signoff/rsp_top_eco1.toml`` follow from these counts. Repairs
+on release 1.0 added 25% to the synthesized cell count (rebuffering, slew,
+fanout, capacitance and hold buffers), and the same share is allowed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - ``cells_added``
+     - at most 380
+     - (288 + 16) x 1.25
+   * - ``cells_removed``
+     - at most 154
+     - 123 x 1.25, the dead cells and the buffers on their nets
+   * - ``cells_resized``
+     - 0
+     - released cells keep their sizes
+   * - ``cells_moved``
+     - 0
+     - released cells keep their places
+   * - ``nets_rerouted``
+     - at most 925
+     - (288 + 16 + 125 + 3 x 16 + 16) x 1.25 nets with a changed pin, and half again for the router's repairs around them
+
+Copying the cones
+~~~~~~~~~~~~~~~~~
+
+``flow/eco1/cones.py`` compares every register input, macro input and output
+port of the two netlists by a structural hash of its fan-in cone. Cones end at
+registers, latches, clock gates, macros, ports and constants, buffers are
+transparent and inverter pairs cancel. For each listed register whose cone
+changed, and for the data input of each new flop, it writes the cone's cells
+with their connections. A leaf is named by its register or port, which keep
+their names between the netlists, while gates and nets get new names
+(``eco1_cell_*``, ``eco1_net_*``).
+
+The stage (``flow/eco1/stage_edit.tcl`` and ``stage_route.tcl``) then works on
+the released routed database:
+
+1. It opens an incremental session of the global router, makes the copied
+   cells and the new flops (as sg13g2_sdfrbpq), and moves each changed
+   register input onto its new cone.
+2. It sweeps cells whose outputs have no load left, back from the old nets,
+   with the antenna diodes on those nets.
+3. Each new cell goes to the mean place of the cells on its nets, repeated
+   until the places settle, and is legalized with every released cell
+   locked.
+4. Each new flop takes its clock, reset and scan enable from the nearest
+   released register on the same nets in the patched netlist. For the clock
+   that neighbour must sit on a leaf with fewer than eight sinks, the tree's
+   fanout limit, so the tree is extended and not rebuilt.
+5. Each new flop goes into the chain of the nearest flop of its clock domain,
+   ahead of that flop, and the chain record is rewritten.
+6. Every released cell and unchanged net is marked dont_touch, and the
+   repairs (slew, capacitance, fanout, setup with 0.45 ns in hand, hold with
+   0.1 ns) work on the changed nets alone. The session's end routes them
+   globally.
+7. The router wires the changed nets, antennas are cured as in the flow, the
+   rows are filled again and the database, DEF, GDS and both netlists are
+   written.
+
+The frozen table of the configuration starts from the released top as make
+rebuilds it, and keeps ports, pins, pin order, outline, placement and clock
+tree. Its exceptions are the 16 new flops, which join the tree as sinks, and
+the swept cells by name. Before sign-off, make compares that list with the
+stage's own sweep list.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is measured after global placement, which an ECO does not
+repeat. The check on the ECO'd top adds the cell area that the ECO adds to the
+routed layout (new cells less swept cells) to release 1.0's figure. The 16
+scan flops alone take 1,023 um2, about 0.07 points.
+
 Figures from runs
 -----------------
 
