@@ -3,7 +3,7 @@
 ECO1_DIR := $(BUILD)/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1-*.patch))
-ECO1_BASE := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*))
+ECO1_BASE := $(sort $(wildcard rtl/*.sv tb/* model/*.py tests/cases/*))
 ECO1_RTL = $(sort $(wildcard $(ECO1_SRC)/rtl/*.sv))
 ECO1_WORK := $(CURDIR)/$(ECO1_DIR)/flow
 ECO1_NETLIST := $(CURDIR)/$(ECO1_DIR)/synth/1_2_yosys.v
