@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
 }
 set clock_nets 0
 foreach net [$block getNets] {
-  if {![dict exists $changed_nets [$net getName]]} {
+  if {![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
     $net setDoNotTouch 1
   }
 }

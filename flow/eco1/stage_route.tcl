@@ -26,11 +26,6 @@ for {set pass 0} {$pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antenna
 }
 check_antennas -report_file $::env(ECO_DIR)/antennas.log
 
-# Fill the rows again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
 # Give the released cells back their placement state
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -42,6 +37,27 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
+
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+
+# Join every supply pin to its net
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set open_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_pins
+    }
+  }
+}
+if {$open_pins > 0} {
+  error "eco: $open_pins supply pins are on no net"
+}
+check_placement -verbose
+
 write_db $::env(ECO_ROUTE_DB)
 write_def $::env(ECO_DEF)
 
