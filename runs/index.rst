@@ -447,3 +447,23 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 383,016 bank, 482,081 top
+   * - R56
+     - rsp_top ECO 1
+     - 480b3ce
+     - first ECO stage run, routed; layout checks fail on fill supply pins and a clock leaf of fanout 15
+     - +0.205
+     - 0
+     - +0.084
+     -
+     - 0
+     - 484,700
+   * - R57
+     - rsp_top ECO 1
+     - 692fcc0
+     - ECO stage routed; every layout check passes, own checks pass but utilization (54.6%)
+     - +0.205
+     - 0
+     - +0.084
+     -
+     - 0
+     - 484,701
