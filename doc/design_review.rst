@@ -231,3 +231,32 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
      - Open: balancing the profile control's branch against the search's
        needs a tree change and a new layout of the top.
      - ``make clock-skew``
+   * - DR-26
+     - The patched RTL, synthesized with the released settings, gives
+       2,887 register inputs outside the patch a cone of another structure
+       with the same function, so a structural comparison alone would copy
+       10,925 cells into the routed top (ECO 1).
+     - serious (ECO)
+     - The ECO copies only the cones of the registers that the patch
+       changes, listed in ``eco/eco1-registers.txt``, and of the new flops.
+       Sign-off's equivalence check against the patched synthesis catches a
+       register left off the list.
+     - the ECO configuration's equiv check (R57)
+   * - DR-27
+     - Seven new flops joined one clock leaf that already had eight sinks,
+       fanout 15 against the limit of 8, and the fill cells put back after
+       the ECO's routing were on no supply net, because the edit had marked
+       the supply nets dont_touch (R56).
+     - serious (ECO)
+     - A new flop takes the nearest leaf with fewer than eight sinks; the
+       supplies stay out of dont_touch and the stage stops on an open
+       supply pin.
+     - the ECO configuration's electrical and grid checks (R57)
+   * - DR-28
+     - The ECO'd top's utilization is 54.6%, over the outline's 54% by more
+       than half a point: the copied threshold cone is twice the size of the
+       cone that it replaces, and the 16 scan flops take 1,023 um2 (R57).
+     - minor (margin)
+     - Open, listed in signoff/pending. The outline is frozen with release
+       1.0 and cannot grow in an ECO.
+     - ``make eco1-checks`` (utilization)

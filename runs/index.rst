@@ -449,7 +449,7 @@ corner with the functional constraints; hold is at the fast corner.
      - 383,016 bank, 482,081 top
    * - R56
      - rsp_top ECO 1
-     - 480b3ce
+     - before 480b3ce (stage not yet committed)
      - first ECO stage run, routed; layout checks fail on fill supply pins and a clock leaf of fanout 15
      - +0.205
      - 0
