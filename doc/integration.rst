@@ -101,6 +101,48 @@ reports the worst setup and hold slack. Finally it compares the top's
 Liberty arcs with the top's own timing at each corner, bus by bus. Its logs
 are in build/views/check/.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's top with ECO 1, which adds FLOOR to the top
+register THRESHOLD (hop 0, address 0x01, bits 15:8, reset 0). The threshold
+becomes at least 16 times FLOOR (see First-path search in the interface
+specification). With FLOOR at 0 every result and register read equals
+release 1.0's, so software written for 1.0 runs unchanged. The banks are
+release 1.0's, and their views are the same files.
+
+``make eco1-views`` writes the ECO'd top's views, with the same names and
+contents as the table above, into build/eco1/views/rsp_top/, and reads them
+back as ``make views`` does. The ECO keeps the top's ports, pin shapes, pin
+order, outline, placement and clock tree (sign-off's frozen check), so the
+LEF abstract and the chip's floorplan stay as for 1.0. What changes at the
+top's boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (R54)
+     - Release 1.1 (R57)
+   * - setup and hold slack at sign-off
+     - +0.205 ns, +0.084 ns
+     - +0.205 ns, +0.084 ns
+   * - ``clk_core`` insertion, slow
+     - 3.657 ns
+     - 3.661 ns
+   * - flat skew, slow
+     - 0.570 ns
+     - 0.573 ns
+   * - scan chain lengths (shift cycles)
+     - 1,179 to 1,182
+     - 1,179 to 1,188 (chains 5, 7, 8, 11 and 13 longer)
+   * - standard cells, cell area
+     - 24,604, 482,081 um2
+     - 24,807, 484,701 um2
+
+Use the 1.1 scan chain record (build/eco1/stage/scan_chains.txt) for test
+patterns, since 16 flops joined five chains.
+
 Outline and pins
 ----------------
 
