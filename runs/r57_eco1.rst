@@ -91,8 +91,11 @@ What failed or is open
   size of the cone it replaces. It stands in signoff/pending.
 - The flat skew at slow grew by 3 ps to 0.573 ns, with 0.027 ns left. The
   latest clk_core pin is still the profile SRAM ``u_profile.g_memory[2]``,
-  whose branch the ECO does not load, so the 4 ps later arrival there comes
-  from the extraction of rerouted wires around the tree, which was not
-  traced further.
+  whose branch the ECO does not load. Comparing the DEFs, the router
+  rewired 312 released nets around the new cells, 21 of them clock nets,
+  among them two trunk nets of the search clock and leaves of other gated
+  clocks and of ``clk_smp``. They were marked dont_touch, which the detailed
+  router does not take as a bar to rewiring. Holding the released clock
+  wires in place is the next step for the skew margin.
 - The testbench groups (bench, coverage, mutants, gate-level runs, power)
   and the goals were not run here; the release run does.
