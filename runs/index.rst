@@ -467,3 +467,13 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 484,701
+   * - R58
+     - both levels and ECO 1
+     - 692fcc0
+     - release 1.1: clean ``make signoff``; bank and top SIGNOFF PASS, 1.0 layouts byte for byte, ECO fails only the record check, own checks pass but ECO utilization
+     - +0.694 bank, +0.205 top and ECO
+     - 0
+     - +0.050 bank, +0.084 top and ECO
+     -
+     - 0
+     - 383,016 bank, 482,081 top, 484,701 ECO
