@@ -106,6 +106,11 @@ class Netlist:
             return pin in self.macro_outputs[master]
         return pin in OUTPUT_PINS
 
+    def rename(self, names):
+        """Give cells new names, and index the netlist again"""
+        self.cells = {names.get(name, name): value for name, value in self.cells.items()}
+        self.index()
+
     def index(self):
         self.driver = {}
         for bit in self.inputs:
@@ -209,15 +214,17 @@ class Signatures:
         return self.memo[bit]
 
 
-def cone_cells(netlist, signatures, bit):
-    """Combinational cells between a net and its leaves"""
+def cone_cells(netlist, signatures, bit, stops=(), alias=None):
+    """Combinational cells between a net and its leaves, or the nets in stops"""
+    alias = alias or {}
     cells, stack, seen = set(), [netlist.resolve(bit)], set()
     while stack:
         current = stack.pop()
+        current = alias.get(current, current)
         if current in seen:
             continue
         seen.add(current)
-        if signatures.leaf(current) is not None:
+        if signatures.leaf(current) is not None or current in stops:
             continue
         _, name, _ = netlist.driver[current]
         cells.add(name)
@@ -226,6 +233,126 @@ def cone_cells(netlist, signatures, bit):
             if not netlist.is_output(master, pin) and bits:
                 stack.append(netlist.resolve(bits[0]))
     return cells
+
+
+def cell_functions(paths):
+    """Boolean function of each output pin of each standard cell, from its Liberty"""
+    functions = {}
+    for path in paths:
+        text = open(path).read()
+        for cell, body in re.findall(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)(?=\n\s*cell\s*\(|\Z)", text, flags=re.S):
+            for pin, block in re.findall(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\n\s*\}", body, flags=re.S):
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", block)
+                if function and re.search(r"direction\s*:\s*\"?output", block):
+                    expression = function.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    functions.setdefault(cell, {})[pin] = expression
+    return functions
+
+
+class Simulation:
+    """Values of every net under the same random words at the leaves of both netlists
+
+    A leaf is a port, a register, latch, clock gate or macro output, or a tie cell, named
+    as in Signatures. Each word holds one bit for each of WIDTH random patterns.
+    """
+
+    WIDTH = 8192
+
+    def __init__(self, netlist, signatures, functions):
+        self.netlist = netlist
+        self.signatures = signatures
+        self.functions = functions
+        self.mask = (1 << self.WIDTH) - 1
+        self.memo = {}
+
+    def uniform_word(self, label, width):
+        seed = hashlib.sha256(label.encode()).digest()
+        words = []
+        counter = 0
+        while len(words) * 256 < width:
+            words.append(hashlib.sha256(seed + counter.to_bytes(4, "big")).digest())
+            counter += 1
+        return int.from_bytes(b"".join(words), "big") & ((1 << width) - 1)
+
+    def random_word(self, label):
+        """A quarter of the patterns each with ones at 1/2, 1/8, 7/8 and 1/32 of the leaves"""
+        quarter = self.WIDTH // 4
+        parts = [self.uniform_word(label + ":0", quarter)]
+        sparse = self.uniform_word(label + ":1", quarter) & self.uniform_word(label + ":2", quarter) & self.uniform_word(label + ":3", quarter)
+        dense = self.uniform_word(label + ":4", quarter) | self.uniform_word(label + ":5", quarter) | self.uniform_word(label + ":6", quarter)
+        rare = sparse & self.uniform_word(label + ":7", quarter) & self.uniform_word(label + ":8", quarter)
+        parts += [sparse, dense, rare]
+        word = 0
+        for part in parts:
+            word = (word << quarter) | part
+        return word
+
+    def leaf_value(self, bit, leaf):
+        if leaf in ("const:1'b1", "const:sg13g2_tiehi"):
+            return self.mask
+        if leaf.startswith("const:") or leaf == "undriven":
+            return 0
+        if leaf.startswith("cell:"):
+            name, _, pin = leaf[5:].rpartition(":")
+            master = self.netlist.cells[name][0]
+            if SEQUENTIAL.match(master) and not master.startswith(("sg13g2_slgcp", "sg13g2_lgcp")):
+                # A register's two outputs are complements
+                value = self.random_word("register:" + name)
+                return value ^ self.mask if pin == "Q_N" else value
+            return self.random_word("macro:%s:%s" % (name, pin))
+        return self.random_word(leaf)
+
+    def of(self, bit):
+        bit = self.netlist.resolve(bit)
+        stack = [bit]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            leaf = self.signatures.leaf(current)
+            if leaf is not None:
+                self.memo[current] = self.leaf_value(current, leaf)
+                stack.pop()
+                continue
+            _, name, pin = self.netlist.driver[current]
+            master, pins = self.netlist.cells[name]
+            inputs = {p: self.netlist.resolve(b[0]) for p, b in pins.items() if not self.netlist.is_output(master, p) and b}
+            missing = [b for b in inputs.values() if b not in self.memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            expression = self.functions.get(master, {}).get(pin)
+            if expression is None:
+                raise KeyError("no function for %s pin %s" % (master, pin))
+            value = eval(expression, {"__builtins__": {}}, {p: self.memo[b] for p, b in inputs.items()})
+            self.memo[current] = value & self.mask
+            stack.pop()
+        return self.memo[bit]
+
+
+def support(netlist, signatures, bit):
+    """Leaves of a net's cone: registers by name, ports and macro pins"""
+    leaves, stack, seen = set(), [netlist.resolve(bit)], set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        leaf = signatures.leaf(current)
+        if leaf is not None:
+            if leaf.startswith("cell:"):
+                name, _, pin = leaf[5:].rpartition(":")
+                leaf = "register:" + name if SEQUENTIAL.match(netlist.cells[name][0]) else leaf
+            if not leaf.startswith("const:"):
+                leaves.add(leaf)
+            continue
+        _, name, _ = netlist.driver[current]
+        master, pins = netlist.cells[name]
+        for pin, bits in pins.items():
+            if not netlist.is_output(master, pin) and bits:
+                stack.append(netlist.resolve(bits[0]))
+    return frozenset(leaves)
 
 
 def macro_pins(paths):
@@ -250,12 +377,25 @@ def main():
     parser.add_argument("--registers", required=True, help="registers whose next state the patch changes")
     parser.add_argument("--patch", required=True, help="patch description for the layout script")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--layout", help="the released routed netlist, whose nets the cones may reuse")
+    parser.add_argument("--cell-lib", action="append", default=[], help="standard cell Liberty, for the cells' functions")
     arguments = parser.parse_args()
 
     macros = macro_pins(arguments.macro_lib)
     released = Netlist(arguments.released, macros)
     patched = Netlist(arguments.patched, macros)
     print("cones: released %d cells, patched %d cells" % (len(released.cells), len(patched.cells)))
+
+    # Pair registers by name without the tag of their kind ($_DFFE_PP_ and the like), which
+    # follows the form of the RTL around them; each takes its released name.
+    def base(name):
+        return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+    released_names = {base(name): name for name in released.cells if released.is_leaf_cell(name)}
+    renames = {name: released_names[base(name)] for name in patched.cells
+               if patched.is_leaf_cell(name) and base(name) in released_names and released_names[base(name)] != name}
+    if renames:
+        patched.rename(renames)
+        print("cones: %d registers of the patched netlist take their released names" % len(renames))
 
     # Compare every endpoint's cone
     released_signatures = Signatures(released)
@@ -298,13 +438,110 @@ def main():
             print("cones: listed register pattern %s matches nothing" % pattern)
             return 1
 
+    # Find the nets of the changed cones that the released layout already has
+    # Each net of the patched cones and of the routed netlist is simulated under the same
+    # random words at the registers, ports and macros, which carry the same names in both.
+    # A cone net whose words equal those of a routed net is taken from that net, and the
+    # copy stops there. Nets that are near constant under the words are never matched.
+    # A match also needs the same leaves in both cones, so that no net that reads a new
+    # register, or a leaf that the routed net doesn't read, is ever taken.
+    # Sign-off's equivalence check proves the edited netlist against the patched RTL.
+    reuse = {}
+    alias = {}
+    if arguments.layout:
+        functions = cell_functions(arguments.cell_lib)
+        layout = Netlist(arguments.layout, macros)
+        layout_signatures = Signatures(layout)
+        layout_simulation = Simulation(layout, layout_signatures, functions)
+        patched_simulation = Simulation(patched, patched_signatures, functions)
+        floor_count = 64
+        rank = {}
+        for bit, (kind, name, pin) in layout.driver.items():
+            if kind == "port":
+                continue
+            master = layout.cells[name][0]
+            if layout.is_leaf_cell(name):
+                continue
+            function = function_of(master)
+            if function in ("sg13g2_buf", "sg13g2_dlygate4sd3", "sg13g2_dlygate4sd1", "sg13g2_dlygate4sd2"):
+                preference = 1
+            elif function.startswith("sg13g2_antenna"):
+                continue
+            else:
+                preference = 0
+            value = layout_simulation.of(bit)
+            ones = bin(value).count("1")
+            if ones < floor_count or ones > Simulation.WIDTH - floor_count:
+                continue
+            key = (preference, name, pin, bit)
+            if value not in rank or key < rank[value]:
+                rank[value] = key
+        print("cones: %d routed nets simulated, %d distinct words" % (len(layout_simulation.memo), len(rank)))
+
+        def find_reuse(bit):
+            stack, seen = [patched.resolve(bit)], set()
+            while stack:
+                current = stack.pop()
+                if current in seen or current in reuse:
+                    continue
+                seen.add(current)
+                if patched_signatures.leaf(current) is not None:
+                    continue
+                value = patched_simulation.of(current)
+                if value in rank and support(patched, patched_signatures, current) == support(layout, layout_signatures, rank[value][3]):
+                    reuse[current] = rank[value]
+                    continue
+                _, name, _ = patched.driver[current]
+                master, pins = patched.cells[name]
+                for pin, bits in pins.items():
+                    if not patched.is_output(master, pin) and bits:
+                        stack.append(patched.resolve(bits[0]))
+        for point in changed:
+            if point[0] in new_cells and point[1] != "D":
+                continue
+            find_reuse(patched_points[point])
+        print("cones: %d nets of the changed cones are taken from the routed netlist" % len(reuse))
+
+        # Copy each function once
+        # Synthesis gives some signals twice, such as a net and its double inversion as a
+        # buffer. In the order of the cones, from their leaves on, a net whose words and
+        # leaves equal those of an earlier one takes that one's place. An earlier net can't
+        # read a later one, so this makes no loop.
+        order, seen = [], set()
+        for point in changed:
+            if point[0] in new_cells and point[1] != "D":
+                continue
+            stack = [(patched.resolve(patched_points[point]), False)]
+            while stack:
+                current, done = stack.pop()
+                if done:
+                    order.append(current)
+                    continue
+                if current in seen or current in reuse or patched_signatures.leaf(current) is not None:
+                    continue
+                seen.add(current)
+                stack.append((current, True))
+                _, name, _ = patched.driver[current]
+                master, pins = patched.cells[name]
+                for pin, bits in sorted(pins.items()):
+                    if not patched.is_output(master, pin) and bits:
+                        stack.append((patched.resolve(bits[0]), False))
+        first = {}
+        for current in order:
+            key = (patched_simulation.of(current), support(patched, patched_signatures, current))
+            if key in first:
+                alias[current] = first[key]
+            else:
+                first[key] = current
+        print("cones: %d nets of the changed cones repeat an earlier one and are not copied" % len(alias))
+
     # Collect the cells of the changed cones
     copied = set()
     # A new register takes its clock, reset and enable from a released neighbour, so only its data cone is copied.
     for point in changed:
         if point[0] in new_cells and point[1] != "D":
             continue
-        copied |= cone_cells(patched, patched_signatures, patched_points[point])
+        copied |= cone_cells(patched, patched_signatures, patched_points[point], reuse, alias)
 
     # Count the released cells that only the changed cones use
     kept = set()
@@ -323,6 +560,10 @@ def main():
 
     def reference(bit):
         bit = patched.resolve(bit)
+        bit = alias.get(bit, bit)
+        if bit in reuse:
+            _, name, pin, _ = reuse[bit]
+            return "pin {%s} %s" % (name, pin)
         leaf = patched_signatures.leaf(bit)
         if leaf is None:
             if bit not in net_names:
@@ -385,11 +626,12 @@ def main():
         report.write("changed endpoints %d\n" % len([p for p in changed if p[0] not in new_cells]))
         report.write("copied cells %d\n" % len(copied))
         report.write("copied nets %d\n" % len(net_names))
+        report.write("routed nets that the cones reuse %d\n" % len(reuse))
         leaves = set()
         for name in copied:
             master, pins = patched.cells[name]
             for pin, bits in pins.items():
-                if bits and not patched.is_output(master, pin) and patched_signatures.leaf(patched.resolve(bits[0])) is not None:
+                if bits and not patched.is_output(master, pin) and patched_signatures.leaf(patched.resolve(bits[0])) is not None or patched.resolve(bits[0]) in reuse:
                     leaves.add(patched.resolve(bits[0]))
         report.write("released nets that the cones read %d\n" % len(leaves))
         report.write("released cells left dead %d\n" % len(dying))
