@@ -2,7 +2,10 @@
 
 ECO1_DIR := $(BUILD)/eco1
 ECO1_SRC := $(ECO1_DIR)/src
-ECO1_PATCHES := $(sort $(wildcard eco/eco1-*.patch))
+# ECO1_RTL_PATCH=eco/trials/eco1-rtl-kept.patch builds the trial that keeps release 1.0's
+# next states as nets of their own (the plan's ECO section); the release uses eco/eco1-rtl.patch.
+ECO1_RTL_PATCH ?= eco/eco1-rtl.patch
+ECO1_PATCHES := $(sort $(ECO1_RTL_PATCH) $(filter-out eco/eco1-rtl.patch,$(wildcard eco/eco1-*.patch)))
 ECO1_BASE := $(sort $(wildcard rtl/*.sv tb/* model/*.py tests/cases/*))
 ECO1_RTL = $(sort $(wildcard $(ECO1_SRC)/rtl/*.sv))
 ECO1_WORK := $(CURDIR)/$(ECO1_DIR)/flow
@@ -30,7 +33,7 @@ ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 ECO1_VARS := $(ECO1_WORK)/objects/ihp-sg13g2/rsp_top/base/vars.sh
 ECO1_ENV = $(ECO1_ORFS) vars >/dev/null; set -a; source <(grep -E '^export [A-Za-z_][A-Za-z0-9_]*="[^"]*"$$' $(ECO1_VARS)); set +a
 
-eco1-synth: eco1-source
+eco1-synth: eco1-source abstract-bank
 	$(call content_stage,eco1-synth,$(ECO1_DIR)/synth.sha256,$(ECO1_DIR)/source.sha256 $(TOP_SDC) flow/rsp_top/config.mk tools/top.mk tools/eco.mk $(TOP_BANK_LIBS),threads=$(TOP_THREADS),$(ECO1_NETLIST))
 
 eco1-synth-run:
@@ -44,19 +47,24 @@ eco1-synth-run:
 
 # Find the changed cones and size the patch
 ECO1_PATCH := $(ECO1_DIR)/patch/patch.txt
+# ECO1_REUSE=1 lets the cones take nets of the routed netlist that compute the same
+# function (a trial of the plan's ECO section, which missed setup); it is off by default.
+ECO1_REUSE ?=
+ECO1_CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO1_CONE_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(BANK_ABSTRACT_DIR)/rsp_bank_slow.lib
 
 .PHONY: eco1-patch eco1-patch-run eco1-edit eco1-edit-run eco1-route eco1-route-run eco1-final eco1-final-run signoff-eco1
 
-eco1-patch: eco1-synth synth-top
-	$(call content_stage,eco1-patch,$(ECO1_DIR)/patch.sha256,$(TOP_NETLIST) $(ECO1_NETLIST) eco/eco1-registers.txt flow/eco1/cones.py $(ECO1_CONE_LIBS),,$(ECO1_PATCH))
+eco1-patch: eco1-synth synth-top final-top
+	$(call content_stage,eco1-patch,$(ECO1_DIR)/patch.sha256,$(TOP_NETLIST) $(ECO1_NETLIST) $(TOP_RESULTS)/6_final.v eco/eco1-registers.txt flow/eco1/cones.py $(ECO1_CONE_LIBS) $(ECO1_CELL_LIB),reuse=$(ECO1_REUSE),$(ECO1_PATCH))
 
 eco1-patch-run:
 	rm -rf $(ECO1_DIR)/patch
 	mkdir -p $(ECO1_DIR)/patch
 	python3 flow/eco1/cones.py --released $(TOP_NETLIST) --patched $(ECO1_NETLIST) --registers eco/eco1-registers.txt \
-	  $(addprefix --macro-lib ,$(ECO1_CONE_LIBS)) --patch $(ECO1_PATCH) --report $(ECO1_DIR)/patch/size.txt
+	  $(addprefix --macro-lib ,$(ECO1_CONE_LIBS)) --patch $(ECO1_PATCH) --report $(ECO1_DIR)/patch/size.txt \
+	  $(if $(ECO1_REUSE),--layout $(TOP_RESULTS)/6_final.v --cell-lib $(ECO1_CELL_LIB))
 
 # Edit, place, stitch and repair on the released routed top
 ECO1_STAGE := $(CURDIR)/$(ECO1_DIR)/stage
@@ -118,7 +126,7 @@ ECO1_SIM_VARS = SIM_DIR=$(ECO1_DIR)/sim SIM_TOP_DEF=$(ECO1_DIR)/final.def SIM_TO
   SIM_TOP_SCAN_RECORD=$(ECO1_STAGE)/scan_chains.txt \
   SIM_RTL="$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/eco1-design.json"))["files"]))')" \
   IDLE_BENCH_FILES="$(ECO1_SRC)/tb/rsp_tb_pkg.sv $(ECO1_SRC)/tb/rsp_tb.sv"
-ECO1_VIEWS_VARS = VIEWS_DIR=$(ECO1_DIR)/views VIEWS_TOP_ODB=$(ECO1_STAGE)/3_route.odb VIEWS_TOP_DEF=$(ECO1_DIR)/final.def \
+ECO1_VIEWS_VARS = VIEWS_ECO=1 VIEWS_DIR=$(ECO1_DIR)/views VIEWS_TOP_ODB=$(ECO1_STAGE)/3_route.odb VIEWS_TOP_DEF=$(ECO1_DIR)/final.def \
   VIEWS_TOP_GDS=$(ECO1_DIR)/final.gds VIEWS_TOP_SIGNOFF=build/signoff-eco1
 
 .PHONY: eco1-checks eco1-views

@@ -27,7 +27,7 @@ TOP_ENV = $(TOP_ORFS) vars >/dev/null; set -a; source <(grep -E '^export [A-Za-z
 
 .PHONY: synth-top synth-top-run place-top place-top-run check-floorplan-top picture-top early-top
 
-synth-top:
+synth-top: abstract-bank
 	$(call content_stage,synth-top,$(TOP_DIR)/synth.sha256,$(TOP_RTL) $(TOP_SDC) flow/rsp_top/config.mk tools/top.mk $(TOP_BANK_LIBS),threads=$(TOP_THREADS))
 
 # Synthesis keeps every register of the RTL, so that sign-off can pair them by name.
