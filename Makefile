@@ -38,12 +38,12 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from the checkout to GDS, its whole sign-off, and the project's
-# own checks, then ECO 1 on the released top with its sign-off, checks and views;
-# each runs even when one before it fails.
+# own checks, then ECO 1 on the released top with its sign-off and checks, and the views
+# of every level (release 1.1's ECO'd top among them); each runs even when one before it fails.
 signoff:
 	status=0; \
-	for target in signoff-bank signoff-top views checks scan-shift four-state idle-ratio bank-ir-context \
-	  signoff-eco1 eco1-checks eco1-views; do \
+	for target in signoff-bank signoff-top checks scan-shift four-state idle-ratio bank-ir-context \
+	  signoff-eco1 eco1-checks views; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
