@@ -91,6 +91,27 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -ve
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
+
+# Keep the new wires apart from the released ones on Metal4 and Metal5
+# A new wire beside a released clock trunk adds coupling to it and spends the flat skew's
+# margin: 84 um of a new net beside the leaf net of the profile control's clock gate made
+# the profile SRAMs, the latest clk_core pins, 3 ps later. Every net that the ECO made or
+# changed keeps twice the spacing there, which moves few released wires.
+create_ndr -name eco1_spacing -spacing {Metal4:Metal5 *2}
+set spaced 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [$net getNonDefaultRule] eq "NULL"} {
+      assign_ndr -ndr eco1_spacing -net [$net getName]
+      incr spaced
+    }
+  }
+}
+puts "eco: $spaced new or changed nets keep twice the spacing on Metal4 and Metal5"
 global_route -end_incremental
 write_db $::env(ECO_REPAIR_DB)
 
