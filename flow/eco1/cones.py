@@ -634,7 +634,10 @@ def main():
                 if bits and not patched.is_output(master, pin) and patched_signatures.leaf(patched.resolve(bits[0])) is not None or patched.resolve(bits[0]) in reuse:
                     leaves.add(patched.resolve(bits[0]))
         report.write("released nets that the cones read %d\n" % len(leaves))
-        report.write("released cells left dead %d\n" % len(dying))
+        if reuse:
+            report.write("released cells left dead: not estimated where cones reuse routed nets; the stage's sweep counts them\n")
+        else:
+            report.write("released cells left dead %d\n" % len(dying))
         report.write("unchanged endpoints of listed registers %d\n" % len(unchanged))
         report.write("other endpoints that differ in structure alone %d\n" % elsewhere)
         by_master = {}
