@@ -8,7 +8,7 @@ plan after those fixes. Every case held for the plan as it then stood, and
 each fix below is part of *Bismuth-RSP plan*. Rows DR-19 to DR-25 are cases
 that the closure runs found in the layouts and in the project's own checks;
 each names the runs in runs/ that found and fixed it, and DR-25 is still
-open.
+open. Rows DR-26 to DR-30 are cases that ECO 1 found; DR-28 is open.
 
 Tests are runs of the top-level testbench, named by the plusarg that selects
 them. Flow runs are sign-off timing at the slow and fast corners and the
@@ -257,6 +257,28 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
        than half a point: the copied threshold cone is twice the size of the
        cone that it replaces, and the 16 scan flops take 1,023 um2 (R57).
      - minor (margin)
-     - Open, listed in signoff/pending. The outline is frozen with release
-       1.0 and cannot grow in an ECO.
+     - Open, listed in signoff/pending after three attempts. The outline is
+       frozen with release 1.0 and cannot grow in an ECO; cones that reuse
+       routed nets (R59) and the floor behind release 1.0's kept next states
+       (R60) were smaller as netlists but missed setup by about 0.85 ns, and
+       their repairs added more area than R57's copy.
      - ``make eco1-checks`` (utilization)
+   * - DR-29
+     - New ECO wires beside released clock nets add coupling with no change
+       to the clock wiring: 84 um of one new net beside the leaf net that
+       feeds the profile control's clock gate made the profile SRAMs, the
+       latest ``clk_core`` pins, 3.2 ps later, and spent that much of the
+       flat skew's margin (R57, R61).
+     - minor (margin)
+     - The nets that the ECO makes or changes keep twice the spacing on
+       Metal4 and Metal5, where the trunks run; 0.8 ps is left (R61).
+     - ``make eco1-checks`` (clock skew)
+   * - DR-30
+     - Where the RTL around a register changes form, the synthesizer gives
+       it another kind tag (``$_DFF_P_`` for ``$_DFFE_PP_``), so registers
+       do not pair by their full names between the released and the patched
+       netlists (R60).
+     - minor (ECO)
+     - cones.py pairs registers without the tag, and the patch keeps the
+       released names.
+     - ``make eco1-patch`` (R60)

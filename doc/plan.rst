@@ -865,7 +865,9 @@ the released routed database:
    ahead of that flop, and the chain record is rewritten.
 6. Every released cell and unchanged net is marked dont_touch, and the
    repairs (slew, capacitance, fanout, setup with 0.45 ns in hand, hold with
-   0.1 ns) work on the changed nets alone. The session's end routes them
+   0.1 ns) work on the changed nets alone. Every net that the ECO made or
+   changed then gets a non-default rule of twice the spacing on Metal4 and
+   Metal5, where the clock trunks run, and the session's end routes them
    globally.
 7. The router wires the changed nets, antennas are cured as in the flow, the
    rows are filled again and the database, DEF, GDS and both netlists are
@@ -877,13 +879,75 @@ tree. Its exceptions are the 16 new flops, which join the tree as sinks, and
 the swept cells by name. Before sign-off, make compares that list with the
 stage's own sweep list.
 
+Registers pair by name. Where the form of the RTL around a register changes,
+the synthesizer gives it another kind tag (``$_DFF_P_`` for ``$_DFFE_PP_``),
+so cones.py pairs registers without the tag and the patch uses the released
+name.
+
+With ``ECO1_REUSE=1`` the cones may also take nets of the released routed
+netlist that compute the same function. cones.py simulates the routed
+netlist and the patched one under the same random words at the registers,
+ports and macro outputs, 8,192 patterns of which three quarters are sparse or
+dense, so that rare cases such as a product below 4,096 are reached, and
+takes a cone net from a routed net with equal words and the same leaves;
+repeated functions inside the patch are copied once. Sign-off's equivalence
+check proves any result. The release does not use it (R59, below).
+
+Clock skew
+~~~~~~~~~~
+
+The flat skew had 0.03 ns of margin at slow in 1.0 (DR-25), and the ECO is
+to leave it. Its latest pins are the profile SRAMs' clocks. New wires beside
+the released clock nets on that branch add coupling: in R57 one new net ran
+84 um beside the leaf net that feeds the profile control's clock gate, and
+the branch came 3.2 ps later. The rewired clock nets themselves were not the
+cause, and routing the clock nets first or holding the new routes to Metal2
+and Metal3 did not help. Twice the spacing for the ECO's nets on Metal4 and
+Metal5 leaves 0.8 ps and moves few released wires (R61).
+
 Utilization
 ~~~~~~~~~~~
 
 Utilization is measured after global placement, which an ECO does not
 repeat. The check on the ECO'd top adds the cell area that the ECO adds to the
-routed layout (new cells less swept cells) to release 1.0's figure. The 16
-scan flops alone take 1,023 um2, about 0.07 points.
+routed layout (new cells, with the repairs' buffers, less swept cells) to
+release 1.0's figure. Release 1.0 is at 54.38%, which leaves 1,777 um2 to
+54.5%, and the 16 scan flops alone take 1,016 um2 of it.
+
+Three attempts missed the half point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Form
+     - Copied, swept cells
+     - Setup (routed)
+     - Added, utilization
+   * - R57
+     - the patched cones copied whole
+     - 288, 125
+     - met (+0.205 ns at sign-off)
+     - 2,620 um2, 54.6%
+   * - R59
+     - cones that reuse routed nets of equal function
+     - 173, 43
+     - -0.890 ns
+     - 3,850 um2, 54.6%
+   * - R60
+     - RTL with release 1.0's next states kept as nets, the floor behind them
+     - 123, 0
+     - -0.848 ns
+     - 2,881 um2, 54.6%
+
+The synthesizer builds the floor into the adder of the noise product, so
+R57's copy of ``threshold``'s cone is twice the size of the cone it replaces.
+The smaller forms put an 8-bit compare and select behind the released adder,
+which adds about 1 ns to a path that the repairs, held to the changed nets,
+can't win back, and their buffers outweigh the saving. With 1,016 um2 of
+flops and about 900 um2 of logic as synthesized, the ECO can't stay within
+the half point on the frozen outline; the miss stands in signoff/pending and
+release 1.1 is not signed off while it does.
 
 Figures from runs
 -----------------

@@ -477,3 +477,33 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 383,016 bank, 482,081 top, 484,701 ECO
+   * - R59
+     - rsp_top ECO 1, trial
+     - 3a7ac1d (``ECO1_REUSE=1``)
+     - ECO stage routed with cones that reuse routed nets; setup missed, utilization 54.6%
+     - -0.890 (stage)
+     -
+     - +0.094 (stage)
+     -
+     - 0 (router)
+     - 485,931
+   * - R60
+     - rsp_top ECO 1, trial
+     - 3a7ac1d (``ECO1_REUSE=1``, kept-next-state RTL)
+     - ECO stage routed with the floor behind release 1.0's next states; setup missed, utilization 54.6%
+     - -0.848 (stage)
+     -
+     - +0.094 (stage)
+     -
+     - 0 (router)
+     - 484,962
+   * - R61
+     - rsp_top ECO 1, trials
+     - 05fe273
+     - ECO stage routed four ways to keep the skew margin; twice the spacing for the ECO's nets on Metal4 and Metal5 kept
+     - +0.331 (stage)
+     -
+     - +0.094 (stage)
+     -
+     - 0 (router)
+     - 484,701

@@ -38,3 +38,23 @@ rsp_top,slot_latency_margin,84
 rsp_top,synth_cells,17120
 rsp_top,timed_endpoints,22098
 rsp_top,wire_length_um,2.91514e+06
+rsp_top_eco1,bench_idle_end_ns,185287
+rsp_top_eco1,bench_idle_start_ns,164287
+rsp_top_eco1,bench_lanes,16
+rsp_top_eco1,bench_load_end_ns,57031
+rsp_top_eco1,bench_load_start_ns,53097
+rsp_top_eco1,bench_slot_latency_cycles,586
+rsp_top_eco1,cell_area_um2,484701
+rsp_top_eco1,core_area_um2,1.26073e+06
+rsp_top_eco1,die_area_um2,7.78503e+06
+rsp_top_eco1,excepted_endpoints,713
+rsp_top_eco1,exceptions,22
+rsp_top_eco1,hold_slack_ns,0.084199
+rsp_top_eco1,max_delays_ns,7.1428
+rsp_top_eco1,period_ns,7.1428
+rsp_top_eco1,power_mw,95.6981
+rsp_top_eco1,setup_slack_ns,0.204715
+rsp_top_eco1,slot_latency_margin,84
+rsp_top_eco1,synth_cells,17174
+rsp_top_eco1,timed_endpoints,22170
+rsp_top_eco1,wire_length_um,2.9451e+06
