@@ -111,9 +111,9 @@ specification). With FLOOR at 0 every result and register read equals
 release 1.0's, so software written for 1.0 runs unchanged. The banks are
 release 1.0's, and their views are the same files.
 
-``make eco1-views`` writes the ECO'd top's views, with the same names and
+``make views`` also writes the ECO'd top's views, with the same names and
 contents as the table above, into build/eco1/views/rsp_top/, and reads them
-back as ``make views`` does. The ECO keeps the top's ports, pin shapes, pin
+back (alone: ``make eco1-views``). The ECO keeps the top's ports, pin shapes, pin
 order, outline, placement and clock tree (sign-off's frozen check), so the
 LEF abstract and the chip's floorplan stay as for 1.0. What changes at the
 top's boundary:
@@ -123,16 +123,16 @@ top's boundary:
 
    * - Item
      - Release 1.0 (R54)
-     - Release 1.1 (R57)
+     - Release 1.1 (R62)
    * - setup and hold slack at sign-off
      - +0.205 ns, +0.084 ns
      - +0.205 ns, +0.084 ns
    * - ``clk_core`` insertion, slow
      - 3.657 ns
-     - 3.661 ns
+     - 3.658 ns
    * - flat skew, slow
      - 0.570 ns
-     - 0.573 ns
+     - 0.571 ns
    * - scan chain lengths (shift cycles)
      - 1,179 to 1,182
      - 1,179 to 1,188 (chains 5, 7, 8, 11 and 13 longer)

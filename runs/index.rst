@@ -507,3 +507,13 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0 (router)
      - 484,701
+   * - R62
+     - both levels and ECO 1
+     - 43fe368
+     - working build rebuilt; bank and top SIGNOFF PASS, ECO recorded (only the obsolete pending row failed), own checks pass but ECO utilization; skew 0.571 ns
+     - +0.694 bank, +0.205 top and ECO
+     - 0
+     - +0.050 bank, +0.084 top and ECO
+     -
+     - 0
+     - 383,016 bank, 482,081 top, 484,701 ECO
