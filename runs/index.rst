@@ -517,3 +517,23 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 383,016 bank, 482,081 top, 484,701 ECO
+   * - R63
+     - both levels and ECO 1
+     - 43fe368
+     - release 1.1: clean ``make signoff``; bank, top and ECO SIGNOFF PASS, 1.0 layouts byte for byte, own checks pass but ECO utilization (54.6%)
+     - +0.694 bank, +0.205 top and ECO
+     - 0
+     - +0.050 bank, +0.084 top and ECO
+     -
+     - 0
+     - 383,016 bank, 482,081 top, 484,701 ECO
+   * - R64
+     - rsp_top ECO 1
+     - 43fe368
+     - ``signoff run --release`` on the ECO configuration: SIGNOFF PASS
+     - +0.205
+     - 0
+     - +0.084
+     -
+     - 0
+     - 484,701
