@@ -96,6 +96,7 @@ What failed or is open
   among them two trunk nets of the search clock and leaves of other gated
   clocks and of ``clk_smp``. They were marked dont_touch, which the detailed
   router does not take as a bar to rewiring. Holding the released clock
-  wires in place is the next step for the skew margin.
+  wires in place is the next step for the skew margin. (R61 later found the
+  cause elsewhere: coupling from new wires beside unchanged clock nets.)
 - The testbench groups (bench, coverage, mutants, gate-level runs, power)
   and the goals were not run here; the release run does.
