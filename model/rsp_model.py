@@ -73,6 +73,15 @@ def code_from_registers(words):
     return code
 
 
+# THRESHOLD: factor in bits 7:0, FLOOR in bits 15:8 (release 1.1)
+def threshold_word(factor, floor=0):
+    return (floor << 8) | factor
+
+
+def threshold_fields(word):
+    return word & 0xFF, (word >> 8) & 0xFF
+
+
 def descriptor_word(bank, responder, symbols, offset):
     return (OPCODE_SLOT << 30) | (bank << 28) | (responder << 23) | (symbols << 12) | (offset << 3)
 
@@ -134,10 +143,10 @@ class Search:
     arrival: int
 
 
-def search(window, threshold_register):
+def search(window, threshold_register, floor_register=0):
     magnitudes = [magnitude(real, imag) for real, imag in window]
     noise = sum(magnitudes) >> 6
-    threshold = min(MAGNITUDE_MAX, (noise * threshold_register) >> 3)
+    threshold = max(16 * floor_register, min(MAGNITUDE_MAX, (noise * threshold_register) >> 3))
 
     # Take the lowest tap of the largest magnitude
     peak = magnitudes.index(max(magnitudes))
@@ -237,10 +246,10 @@ class Slot:
         return result_word(responder, self.timestamp(start_tag), self.power, self.status, self.quality)
 
 
-def process_slot(groups, code, symbols, offset, estimate, threshold_register, scale):
+def process_slot(groups, code, symbols, offset, estimate, threshold_register, scale, floor_register=0):
     folded = fold(groups, symbols)
     window = correlate(folded, code, offset)
-    found = search(window, threshold_register)
+    found = search(window, threshold_register, floor_register)
 
     position = (128 * offset + found.arrival) % POSITION_MODULUS
     symbol = resolve(position, estimate)
@@ -266,6 +275,6 @@ def process_slot(groups, code, symbols, offset, estimate, threshold_register, sc
     )
 
 
-def process_words(sample_words, code, symbols, offset, estimate, threshold_register, scale):
+def process_words(sample_words, code, symbols, offset, estimate, threshold_register, scale, floor_register=0):
     groups = [unpack_group(word) for word in sample_words]
-    return process_slot(groups, code, symbols, offset, estimate, threshold_register, scale)
+    return process_slot(groups, code, symbols, offset, estimate, threshold_register, scale, floor_register)
