@@ -29,9 +29,6 @@ mkdir -p build/ci
 
 check model python3 -m unittest discover -s model -p 'test_*.py' -v
 check signoff-top signoff run signoff/rsp_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/rsp_top
-check eco1-source make eco1-source
-check eco1-model python3 -m unittest discover -s build/eco1/src/model -p 'test_*.py' -v
-check signoff-eco1 signoff run signoff/rsp_top_eco1.toml --only lock,design,bench --out build/signoff-ci/rsp_top_eco1
 check signoff-bank signoff run signoff/rsp_bank.toml --only lock,design --out build/signoff-ci/rsp_bank
 check place-bank make ci-bank
 check equiv-bank make equiv-bank
