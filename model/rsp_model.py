@@ -73,7 +73,7 @@ def code_from_registers(words):
     return code
 
 
-# THRESHOLD: factor in bits 7:0, FLOOR in bits 15:8 (release 1.1)
+# THRESHOLD fields
 def threshold_word(factor, floor=0):
     return (floor << 8) | factor
 
