@@ -1,34 +1,38 @@
 # clk_fab padding on the routed wires
 
-# Lengthen the clk_fab pad chain until it trails the clk_core mean by CLOCK_PAD_LEAD
-# The chain is chosen behind the tree on placement estimates, and the router's extraction
-# here still reads the clk_core tree about 0.35 ns shorter than sign-off at the slow corner,
-# and the short clk_fab tree little shorter (runs R37 and R51). Each swap takes a delay cell
-# to the longer one of the same footprint, so no wire moves.
-proc ::clock_means {clock} {
-  set late 0.0
-  set early 0.0
+# Lengthen the clk_fab pad chain until it reaches the clk_core mean
+# The chain is chosen behind the tree on placement estimates. Here each corner's mean is read
+# on that corner's extraction: late arrivals at slow on maximum RC, early ones at fast on
+# minimum RC. Each swap takes a delay cell to the longer one of the same footprint, so no
+# wire moves.
+proc ::clock_means {clock kind} {
+  set total 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set late [expr {$late + [get_property $pin arrival_max_rise]}]
-    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+    set total [expr {$total + [get_property $pin arrival_${kind}_rise]}]
     incr count
   }
-  list [expr {$late / $count}] [expr {$early / $count}]
+  expr {$total / $count}
 }
 
-set pad_lead $::env(CLOCK_PAD_LEAD)
+proc ::corner_gaps {} {
+  extract_parasitics -for_timing -ext_model_file $::env(CORNER_RULES_DIR)/slow.rules
+  set slow [expr {[clock_means clk_fab max] - [clock_means clk_core max]}]
+  extract_parasitics -for_timing -ext_model_file $::env(CORNER_RULES_DIR)/fast.rules
+  set fast [expr {[clock_means clk_fab min] - [clock_means clk_core min]}]
+  list $slow $fast
+}
+
 set swaps 0
+lassign [corner_gaps] gap_slow gap_fast
+puts [format "clk_fab padding: clk_fab mean %+.3f ns from clk_core at slow, %+.3f ns at fast" $gap_slow $gap_fast]
 foreach pad [get_cells -quiet -filter "ref_name == $::env(CLOCK_PAD_CELL)" clk_fab_pad*] {
-  lassign [clock_means clk_core] core_slow core_fast
-  lassign [clock_means clk_fab] fab_slow fab_fast
-  if {$fab_slow - $core_slow >= $pad_lead || $fab_fast - $core_fast >= $pad_lead} break
+  if {$gap_slow >= 0.0 || $gap_fast >= 0.0} break
   unset_dont_touch $pad
   replace_cell $pad $::env(CLOCK_PAD_LONG_CELL)
   set_dont_touch $pad
   incr swaps
+  lassign [corner_gaps] gap_slow gap_fast
 }
-lassign [clock_means clk_core] core_slow core_fast
-lassign [clock_means clk_fab] fab_slow fab_fast
-puts [format "clk_fab padding: %d cells lengthened; clk_fab %.3f ns slow, %.3f ns fast against clk_core %.3f and %.3f ns" \
-  $swaps $fab_slow $fab_fast $core_slow $core_fast]
+puts [format "clk_fab padding: %d cells lengthened; clk_fab mean %+.3f ns from clk_core at slow, %+.3f ns at fast" \
+  $swaps $gap_slow $gap_fast]

@@ -82,6 +82,19 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_place.tcl
 
+# Parasitics
+# Estimates take each corner's layer and wire RC, fitted to the extraction of release 1.0's
+# routed top. Extraction in the flow uses the kit's rules with the capacitance of sign-off's
+# RC corners, maximum at slow and minimum at fast, and the technology's cut resistance.
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/set_rc.tcl
+export RC_SCALE_SLOW = 1.12
+export RC_SCALE_FAST = 0.88
+# Output capacitance limits are cut to the Liberty value over these scales: before global
+# routing for the estimate's error on single nets, on the routes for what the flow's
+# extraction and sign-off's differ by.
+export CAP_LIMIT_SCALE = 1.15
+export ROUTED_CAP_LIMIT_SCALE = 1.03
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -94,26 +107,22 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -apply_ndr none -no_tim
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
-# Sign-off times setup on maximum RC, 12% above the flow's extraction, which cost the profile
-# SRAMs' data inputs 0.42 ns.
-export SETUP_SLACK_MARGIN = 0.45
+# The placement estimate reads near-critical data paths at most this much shorter than
+# sign-off, in 99 of 100 cases (doc/plan.rst, Parasitics).
+export SETUP_SLACK_MARGIN = 0.12
+# On the routes the flow's extraction reads clock arrivals within 0.03 ns of sign-off's.
+export ROUTED_SETUP_MARGIN = 0.05
 export SCAN_BUFFER_CELL = sg13g2_buf_4
 # clk_fab is padded at its port with these cells up to the clk_core insertion.
 export CLOCK_PAD_CELL = sg13g2_dlygate4sd1_1
 export CLOCK_PAD_BUFFER = sg13g2_buf_2
-# On the routed wires the chain's delay cells are lengthened until clk_fab's mean arrival
-# trails the top's clk_core mean by this much on the router's extraction. That extraction
-# reads the clk_core tree about 0.35 ns shorter than sign-off at slow and the short clk_fab
-# tree little shorter, so clk_fab aimed at the mean ended 0.16 ns before the earliest
-# clk_core register (run R51), and 0.45 ns puts it in the middle of the range (run R52).
-export CLOCK_PAD_LONG_CELL = sg13g2_dlygate4sd2_1
-export CLOCK_PAD_LEAD = 0.45
-# Behind the tree, each bank's clock pin is delayed by this time at slow. On sign-off's
-# parasitics the banks' registers ended 0.44 ns before the top's earliest (run R48), where
-# the tree's own estimate had them balanced.
-export CLOCK_BALANCE_CELL = sg13g2_dlygate4sd2_1
+# On the routed wires each clock gate's branch and each bank whose mean arrival lies further
+# than this from the top's register mean is shortened or delayed (doc/plan.rst, Clock tree).
+export CLOCK_BRANCH_TOLERANCE = 0.08
 export CLOCK_BALANCE_BUFFER = sg13g2_buf_8
-export BANK_CLOCK_DELAY = 0.45
+# Then the clk_fab chain's delay cells are lengthened until clk_fab's mean arrival
+# reaches the clk_core mean on each corner's extraction.
+export CLOCK_PAD_LONG_CELL = sg13g2_dlygate4sd2_1
 
 # Routing
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl

@@ -5,9 +5,6 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
-# Delay the early branches
-source [file join [file dirname [info script]] clock_balance.tcl]
-
 # Pad clk_fab to the clk_core insertion
 # The two trees share no cells, and paths between them are timed both ways, so a chain at the
 # clk_fab port moves its registers to the mean clk_core arrival. Delay cells and buffers scale

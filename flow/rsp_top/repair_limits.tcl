@@ -1,10 +1,9 @@
 # Limits for the repairs on routes
 
-# Cut each standard cell's output limit to its Liberty value over 1.15
-# Sign-off reads capacitance on maximum RC, 1.12 times the nominal extraction
-# that the routed repair sees, so nets a few percent under a limit here were
-# over it at sign-off. The other 3% covers what the two extractions differ by.
-set rc_scale 1.15
+# Cut each standard cell's output limit to its Liberty value over CAP_LIMIT_SCALE
+# Global-route estimates miss single nets' capacitance by a quarter (doc/plan.rst, Parasitics),
+# so the cut is deeper there than on the routes.
+set rc_scale $::env(CAP_LIMIT_SCALE)
 set limits [dict create]
 set library [open [lindex $::env(LIB_FILES) 0]]
 set cell ""

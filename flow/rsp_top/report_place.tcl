@@ -9,7 +9,7 @@ foreach corner $::env(CORNERS) {
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(TOP_FUNC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # Utilization of the top's own area: cells and SRAMs over the core less the banks

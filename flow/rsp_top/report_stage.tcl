@@ -12,11 +12,11 @@ set mode $::env(STAGE_MODE)
 set ::clock_tree_built 1
 read_sdc [expr {$mode eq "func" ? $::env(TOP_FUNC_SDC) : $::env(TOP_SHIFT_SDC)}]
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 switch $::env(STAGE_PARASITICS) {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
-  extraction { extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES) }
+  extraction { extract_parasitics -for_timing -ext_model_file $::env(CORNER_RULES_DIR)/$corner.rules }
 }
 
 # Report setup and hold
