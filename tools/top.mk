@@ -8,12 +8,16 @@ TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/rsp_top/base
 TOP_NETLIST := $(CURDIR)/$(TOP_DIR)/synth/1_2_yosys.v
 BANK_ABSTRACT_DIR ?= $(CURDIR)/$(BUILD)/rsp_bank/abstract
 export BANK_ABSTRACT_DIR
+CORNER_RULES_DIR = $(CURDIR)/$(TOP_DIR)/rules
+export CORNER_RULES_DIR
+KIT_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 TOP_RTL := $(sort $(wildcard rtl/*.sv))
 TOP_SDC := constraints/rsp_top.func.sdc constraints/rsp_top.shift.sdc
 TOP_BANK_VIEWS := $(BANK_ABSTRACT_DIR)/rsp_bank.lef $(BANK_ABSTRACT_DIR)/rsp_bank_slow.lib $(BANK_ABSTRACT_DIR)/rsp_bank_fast.lib
 TOP_BANK_LIBS = $(wildcard $(BANK_ABSTRACT_DIR)/rsp_bank_slow.lib $(BANK_ABSTRACT_DIR)/rsp_bank_fast.lib)
-TOP_PLACE_SCRIPTS := outline scan_replace tracks macro_place tapcell pdn pins scan_stitch repair_place report_place stage_def picture
+TOP_PLACE_SCRIPTS := outline scan_replace tracks macro_place tapcell pdn pins scan_stitch repair_place report_place stage_def picture \
+  set_rc layer_rc
 TOP_FLOW_SCRIPTS := $(patsubst %,flow/rsp_top/%.tcl,$(TOP_PLACE_SCRIPTS)) $(sort $(wildcard flow/scan/*))
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
@@ -64,6 +68,28 @@ check-floorplan-top:
 	$(TOP_ENV); PLACED_DEF=$(TOP_RESULTS)/3_3_place_gp.def SCAN_RECORD=$(TOP_RESULTS)/scan_chains.txt \
 	  openroad -threads $(TOP_THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# Fit the estimates' layer and wire RC to a routed top
+# FIT_RESULTS names the flow's results folder of the routed release, which holds 6_final.odb and
+# 6_final.def. The layout is extracted at nominal with the kit's rules, and each corner's
+# capacitance scaled as in the extraction rules of the flow.
+FIT_DIR := $(TOP_DIR)/fit
+.PHONY: fit-rc
+fit-rc:
+	test -f "$(FIT_RESULTS)/6_final.odb" && test -f "$(FIT_RESULTS)/6_final.def"
+	mkdir -p $(FIT_DIR)
+	$(TOP_ENV); STAGE_DB=$(FIT_RESULTS)/6_final.odb LENGTH_SPEF=$(FIT_DIR)/lengths.spef CLOCK_NETS=$(FIT_DIR)/clock_nets.txt \
+	  $(TOP_PNR) flow/rsp_top/estimate_lengths.tcl > $(FIT_DIR)/lengths.log 2>&1
+	EXTRACT_LEFS="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(BANK_ABSTRACT_DIR)/rsp_bank.lef" DEF=$(FIT_RESULTS)/6_final.def \
+	  SPEF=$(FIT_DIR)/nominal.spef openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/rsp_top/extract.tcl > $(FIT_DIR)/extract.log 2>&1
+	$(TOP_ENV); for corner in slow fast; do \
+	  scale=$$(eval echo \$$RC_SCALE_$${corner^^}); \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(FIT_DIR)/nominal.spef > $(FIT_DIR)/$$corner.spef; \
+	  grep -q "^\*C_UNIT $$scale PF$$" $(FIT_DIR)/$$corner.spef; \
+	done
+	python3 flow/rsp_top/fit_rc.py --def $(FIT_RESULTS)/6_final.def --estimate $(FIT_DIR)/lengths.spef \
+	  --clock-nets $(FIT_DIR)/clock_nets.txt --corner slow=$(FIT_DIR)/slow.spef --corner fast=$(FIT_DIR)/fast.spef \
+	  --tcl flow/rsp_top/layer_rc.tcl --report $(FIT_DIR)/fit.txt --source "$(FIT_SOURCE)"
+
 # Sign-off's early checks on the synthesized netlist, with the bank as a black box
 early-top: synth-top
 	signoff run signoff/rsp_top.toml --early $(TOP_NETLIST)
@@ -79,10 +105,19 @@ TOP_REPORT = $(TOP_ENV); RESULTS_DIR=$(TOP_RESULTS)
 TOP_BANK_GDS = $(wildcard $(BANK_ABSTRACT_DIR)/rsp_bank.gds)
 TOP_GDS_EMPTY = $(if $(TOP_BANK_GDS),,GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|rsp_bank')
 
-.PHONY: cts-top cts-top-run grt-top grt-top-run route-top route-top-run final-top final-top-run signoff-top
+.PHONY: rules-top rules-top-run cts-top cts-top-run grt-top grt-top-run route-top route-top-run final-top final-top-run signoff-top
 
-cts-top: place-top
-	$(call content_stage,cts-top,$(TOP_DIR)/cts.sha256,$(TOP_DIR)/place.sha256 $(TOP_SDC) flow/rsp_top/config.mk tools/top.mk flow/rsp_top/cts_repair.tcl flow/rsp_top/clock_balance.tcl flow/rsp_top/shift_load.tcl flow/rsp_top/shift_hold.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/4_cts.odb)
+# Each corner's extraction rules: the kit's, with sign-off's corner capacitance
+rules-top:
+	$(call content_stage,rules-top,$(TOP_DIR)/rules.sha256,$(KIT_RULES) flow/rsp_top/corner_rules.py flow/rsp_top/config.mk,,$(TOP_DIR)/rules/slow.rules $(TOP_DIR)/rules/fast.rules)
+
+rules-top-run:
+	mkdir -p $(TOP_DIR)/rules
+	$(TOP_ENV); python3 flow/rsp_top/corner_rules.py $(KIT_RULES) $$RC_SCALE_SLOW $(TOP_DIR)/rules/slow.rules
+	$(TOP_ENV); python3 flow/rsp_top/corner_rules.py $(KIT_RULES) $$RC_SCALE_FAST $(TOP_DIR)/rules/fast.rules
+
+cts-top: place-top rules-top
+	$(call content_stage,cts-top,$(TOP_DIR)/cts.sha256,$(TOP_DIR)/place.sha256 $(TOP_DIR)/rules.sha256 $(TOP_SDC) flow/rsp_top/config.mk tools/top.mk flow/rsp_top/cts_repair.tcl flow/rsp_top/set_rc.tcl flow/rsp_top/layer_rc.tcl flow/rsp_top/report_stage.tcl flow/rsp_top/shift_load.tcl flow/rsp_top/shift_hold.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/4_cts.odb)
 
 cts-top-run:
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
@@ -105,7 +140,7 @@ grt-top-run:
 	done; done | tee $(TOP_DIR)/grt_report.txt
 
 route-top: grt-top
-	$(call content_stage,route-top,$(TOP_DIR)/route.sha256,$(TOP_DIR)/grt.sha256 tools/top_route_repair.tcl flow/rsp_top/shift_load.tcl flow/rsp_top/repair_limits.tcl flow/rsp_top/clock_pad_trim.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/5_route.odb)
+	$(call content_stage,route-top,$(TOP_DIR)/route.sha256,$(TOP_DIR)/grt.sha256 tools/top_route_repair.tcl flow/rsp_top/shift_load.tcl flow/rsp_top/repair_limits.tcl flow/rsp_top/clock_balance.tcl flow/rsp_top/clock_pad_trim.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/5_route.odb)
 
 route-top-run:
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*

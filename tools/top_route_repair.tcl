@@ -7,9 +7,9 @@ set_dont_use sg13g2_buf_1
 
 if {![info exists ::env(SHIFT_STAGE_DB)]} {
   # Repair the functional mode inside the routing step
-  # The global-route estimates read hold into the banks about 0.15 ns better than extraction at
-  # the fast corner, so hold is repaired once more on extracted wires. Setup keeps 0.3 ns in hand
-  # for sign-off's maximum RC, and the capacitance limits are cut for it.
+  # Each corner is timed on its own extraction: setup at slow on maximum RC, then hold at fast
+  # on minimum RC. The capacitance limits keep a little for what this extraction and sign-off's differ by.
+  set ::env(CAP_LIMIT_SCALE) $::env(ROUTED_CAP_LIMIT_SCALE)
   source [file join [file dirname [info script]] .. flow rsp_top repair_limits.tcl]
 
   # Hold every net's slew to 1 ns on the routes
@@ -19,18 +19,21 @@ if {![info exists ::env(SHIFT_STAGE_DB)]} {
   # where the repair upsizes drivers.
   set_max_transition 1.0 [current_design]
 
-  # Trim the clk_fab padding on extracted wires, ahead of the repairs that it moves
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  # Balance the clock branches and trim the clk_fab padding on extracted wires, ahead of the repairs that they move
+  source [file join [file dirname [info script]] .. flow rsp_top clock_balance.tcl]
   source [file join [file dirname [info script]] .. flow rsp_top clock_pad_trim.tcl]
-  repair_routed_timing -setup_margin 0.3 -hold_margin 0.03 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+  repair_routed_timing -skip_hold -setup_margin $::env(ROUTED_SETUP_MARGIN) \
+    -extract_args [list -ext_model_file $::env(CORNER_RULES_DIR)/slow.rules]
+  repair_routed_timing -hold_margin 0.03 -extract_args [list -ext_model_file $::env(CORNER_RULES_DIR)/fast.rules]
   check_antennas
 } else {
   # Repair shift hold in a session of its own, on the shift constraints alone
   set ::env(STAGE_DB) $::env(SHIFT_STAGE_DB)
   source [file join [file dirname [info script]] .. flow rsp_top shift_load.tcl]
   # The scan outputs switch only in shift, so their capacitance is repaired here.
+  set ::env(CAP_LIMIT_SCALE) $::env(ROUTED_CAP_LIMIT_SCALE)
   source [file join [file dirname [info script]] .. flow rsp_top repair_limits.tcl]
-  repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+  repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $::env(CORNER_RULES_DIR)/fast.rules]
   check_antennas
   write_db $::env(SHIFT_STAGE_DB)
 }
