@@ -1,4 +1,4 @@
-# ECO 1: copy the changed cones into the routed top
+# ECO cone copy into the routed top
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -65,7 +65,7 @@ proc ::eco_reference {block reference} {
       set iterm [$inst findITerm [lindex $reference 2]]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "eco1_[$inst getName]_[lindex $reference 2]"]
+        set net [odb::dbNet_create $block "eco_[$inst getName]_[lindex $reference 2]"]
         $iterm connect $net
       }
       return $net

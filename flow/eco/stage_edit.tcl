@@ -1,4 +1,4 @@
-# ECO 1 netlist edit, placement, scan and global routes
+# ECO netlist edit, placement, scan and global routes
 
 # Load both corners and the functional constraints
 define_corners slow fast
@@ -97,7 +97,7 @@ check_placement -verbose
 # margin: 84 um of a new net beside the leaf net of the profile control's clock gate made
 # the profile SRAMs, the latest clk_core pins, 3 ps later. Every net that the ECO made or
 # changed keeps twice the spacing there, which moves few released wires.
-create_ndr -name eco1_spacing -spacing {Metal4:Metal5 *2}
+create_ndr -name eco_spacing -spacing {Metal4:Metal5 *2}
 set spaced 0
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
@@ -106,7 +106,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [$net getNonDefaultRule] eq "NULL"} {
-      assign_ndr -ndr eco1_spacing -net [$net getName]
+      assign_ndr -ndr eco_spacing -net [$net getName]
       incr spaced
     }
   }
@@ -119,5 +119,5 @@ write_db $::env(ECO_REPAIR_DB)
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-report_checks -path_delay max -digits 3 -through [get_nets eco1_net_*]
-report_checks -path_delay min -digits 3 -through [get_nets eco1_net_*]
+report_checks -path_delay max -digits 3 -through [get_nets eco_net_*]
+report_checks -path_delay min -digits 3 -through [get_nets eco_net_*]

@@ -1,4 +1,4 @@
-# ECO 1 detailed routing, antennas and fill
+# ECO detailed routing, antennas and fill
 
 # Load both corners and the functional constraints
 define_corners slow fast
@@ -66,5 +66,5 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 write_spef $::env(ECO_SPEF)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-report_checks -path_delay max -digits 3 -through [get_nets eco1_net_*]
-report_checks -path_delay min -digits 3 -through [get_nets eco1_net_*]
+report_checks -path_delay max -digits 3 -through [get_nets eco_net_*]
+report_checks -path_delay min -digits 3 -through [get_nets eco_net_*]

@@ -1,4 +1,4 @@
-# ECO 1: stitch the new flops into the nearest chain of their clock
+# ECO scan stitching of the new flops
 
 set block [ord::get_db_block]
 

@@ -555,7 +555,7 @@ def main():
     dying -= kept
 
     # Name the copied cells and their nets
-    cell_names = {name: "eco1_cell_%d" % index for index, name in enumerate(sorted(copied))}
+    cell_names = {name: "eco_cell_%d" % index for index, name in enumerate(sorted(copied))}
     net_names = {}
 
     def reference(bit):
@@ -567,7 +567,7 @@ def main():
         leaf = patched_signatures.leaf(bit)
         if leaf is None:
             if bit not in net_names:
-                net_names[bit] = "eco1_net_%d" % len(net_names)
+                net_names[bit] = "eco_net_%d" % len(net_names)
             return "new %s" % net_names[bit]
         kind, _, rest = leaf.partition(":")
         if kind == "cell":
