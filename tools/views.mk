@@ -53,10 +53,11 @@ views_session = env $(3) $(VIEWS_LAYPNR) -threads $(VIEWS_THREADS) -exit -no_ini
 
 .PHONY: views views-bank views-bank-run views-top views-top-run views-check
 
-# Release 1.1's top is ECO 1's layout: make views writes its views too, into build/eco1/views.
+# With VIEWS_ECO=1 and the ECO's inputs, make views also writes the ECO'd top's views
+# into build/eco/views.
 views: views-bank views-top
 	$(MAKE) --no-print-directory views-check
-	$(if $(VIEWS_ECO),,$(MAKE) --no-print-directory eco1-views)
+	$(if $(VIEWS_ECO),$(MAKE) --no-print-directory eco-views)
 
 views-bank:
 	$(call content_stage,views-bank,$(VIEWS_DIR)/rsp_bank.hash,$(VIEWS_BANK_INPUTS) $(VIEWS_SCRIPTS) constraints/rsp_bank.sdc,threads=$(VIEWS_THREADS),$(call VIEWS_FILES,rsp_bank))
