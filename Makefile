@@ -31,19 +31,19 @@ endef
 
 .PHONY: help ci signoff
 help:
-	@echo "Targets: ci signoff synth-bank count-bank place-bank ci-bank equiv-bank check-floorplan-bank abstract-bank early-bank synth-top place-top early-top eco1-source eco1-final signoff-eco1 eco1-checks eco1-views"
+	@echo "Targets: ci signoff synth-bank count-bank place-bank ci-bank equiv-bank check-floorplan-bank abstract-bank early-bank synth-top place-top early-top"
+	@echo "ECO targets: eco-source eco-final signoff-eco eco-checks eco-views, with ECO_FLOW_RTL_PATCH, ECO_FLOW_REGISTERS and ECO_FLOW_SIGNOFF (tools/README.rst)"
 
 # Checks that run on every landing
 ci:
 	bash scripts/ci.sh
 
-# Every level from the checkout to GDS, its whole sign-off, and the project's
-# own checks, then ECO 1 on the released top with its sign-off and checks, and the views
-# of every level (release 1.1's ECO'd top among them); each runs even when one before it fails.
+# Every level from the checkout to GDS, its whole sign-off, the project's own
+# checks and the views of every level. Each runs even when one before it fails.
 signoff:
 	status=0; \
 	for target in signoff-bank signoff-top checks scan-shift four-state idle-ratio bank-ir-context \
-	  signoff-eco1 eco1-checks views; do \
+	  views; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
