@@ -1,12 +1,14 @@
-# Clock branch balance on the routed wires
+# Clock branch balance
 
 # Bring each clock gate's branch and each bank to the mean of the top's clk_core registers
-# The tree is balanced on placement estimates, which read a branch up to 0.3 ns short where its
-# wires detour through crowded channels. On the slow corner's extraction a late branch loses
-# buffers of the single-fanout chain ahead of its gate, and an early branch or bank gains delay
-# cells at its root. A bank counts with the middle of its own tree, from the clock tree path
-# delays of its timing view at the pin's slew.
+# The tree builder balances a bank by the early end of its own tree, and the placement estimate
+# reads a branch up to 0.3 ns short where its wires detour through crowded channels. Behind the
+# tree the slow corner is read on the placement estimate, and on the routes on its extraction.
+# A late branch loses buffers of the single-fanout chain ahead of its gate, and an early branch
+# or bank gains delay cells at its root. A bank counts with the middle of its own tree, from
+# the clock tree path delays of its timing view at the pin's slew.
 set tolerance $::env(CLOCK_BRANCH_TOLERANCE)
+set routed [expr {$::env(CLOCK_BALANCE_STAGE) eq "routes"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -157,7 +159,11 @@ set ::bank_max [view_table $view_text max]
 
 # Measure the top's mean and every branch on the slow extraction
 proc ::measure_branches {} {
-  extract_parasitics -for_timing -ext_model_file $::env(CORNER_RULES_DIR)/slow.rules
+  if {$::env(CLOCK_BALANCE_STAGE) eq "routes"} {
+    extract_parasitics -for_timing -ext_model_file $::env(CORNER_RULES_DIR)/slow.rules
+  } else {
+    estimate_parasitics -placement
+  }
   set registers {}
   foreach pin [all_registers -clock clk_core -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] ne "rsp_bank"} {
@@ -187,7 +193,8 @@ proc ::measure_branches {} {
 
 
 lassign [measure_branches] top_mean branches
-puts [format "clock_balance: top clk_core registers' mean %.3f ns at slow" $top_mean]
+puts [format "clock_balance: top clk_core registers' mean %.3f ns at slow on the %s" $top_mean \
+  [expr {$routed ? "extraction" : "placement estimate"}]]
 set ::parents [dict create]
 foreach branch $branches {
   dict set ::parents [root_name [lindex $branch 0]] [lindex $branch 3]
@@ -216,7 +223,9 @@ while {[llength $pending] > 0} {
 }
 
 # Shorten late branches, and size the delay of early ones
-global_route -start_incremental
+if {$routed} {
+  global_route -start_incremental
+}
 set removed {}
 set inserted {}
 set early {}
@@ -301,8 +310,10 @@ foreach cell $inserted {
   set_dont_touch $cell
 }
 detailed_placement
-global_route -end_incremental
-detailed_route
+if {$routed} {
+  global_route -end_incremental
+  detailed_route
+}
 puts "clock_balance: [llength $removed] buffers removed, $delayed delay cells added"
 
 lassign [measure_branches] top_mean branches

@@ -5,6 +5,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
+# Balance the banks and gated branches against the top's registers
+set ::env(CLOCK_BALANCE_STAGE) tree
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # Pad clk_fab to the clk_core insertion
 # The two trees share no cells, and paths between them are timed both ways, so a chain at the
 # clk_fab port moves its registers to the mean clk_core arrival. Delay cells and buffers scale
