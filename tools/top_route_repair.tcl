@@ -20,6 +20,7 @@ if {![info exists ::env(SHIFT_STAGE_DB)]} {
   set_max_transition 1.0 [current_design]
 
   # Balance the clock branches and trim the clk_fab padding on extracted wires, ahead of the repairs that they move
+  set ::env(CLOCK_BALANCE_STAGE) routes
   source [file join [file dirname [info script]] .. flow rsp_top clock_balance.tcl]
   source [file join [file dirname [info script]] .. flow rsp_top clock_pad_trim.tcl]
   repair_routed_timing -skip_hold -setup_margin $::env(ROUTED_SETUP_MARGIN) \
