@@ -117,7 +117,7 @@ eco-edit-run:
 
 # Route, cure antennas and fill
 eco-route: eco-edit
-	$(call content_stage,eco-route,$(ECO_FLOW_DIR)/route.sha256,$(ECO_FLOW_DIR)/edit.sha256 flow/eco/stage_route.tcl,threads=$(TOP_THREADS),$(ECO_FLOW_STAGE)/3_route.odb $(ECO_FLOW_STAGE)/3_route.def)
+	$(call content_stage,eco-route,$(ECO_FLOW_DIR)/route.sha256,$(ECO_FLOW_DIR)/edit.sha256 flow/eco/stage_route.tcl tools/timing_extraction.tcl,threads=$(TOP_THREADS),$(ECO_FLOW_STAGE)/3_route.odb $(ECO_FLOW_STAGE)/3_route.def)
 
 eco-route-run:
 	rm -f $(ECO_FLOW_STAGE)/3_route.*

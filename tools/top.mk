@@ -117,7 +117,7 @@ rules-top-run:
 	$(TOP_ENV); python3 flow/rsp_top/corner_rules.py $(KIT_RULES) $$RC_SCALE_FAST $(TOP_DIR)/rules/fast.rules
 
 cts-top: place-top rules-top
-	$(call content_stage,cts-top,$(TOP_DIR)/cts.sha256,$(TOP_DIR)/place.sha256 $(TOP_DIR)/rules.sha256 $(TOP_SDC) flow/rsp_top/config.mk tools/top.mk flow/rsp_top/cts_repair.tcl flow/rsp_top/clock_balance.tcl flow/rsp_top/set_rc.tcl flow/rsp_top/layer_rc.tcl flow/rsp_top/report_stage.tcl flow/rsp_top/shift_load.tcl flow/rsp_top/shift_hold.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/4_cts.odb)
+	$(call content_stage,cts-top,$(TOP_DIR)/cts.sha256,$(TOP_DIR)/place.sha256 $(TOP_DIR)/rules.sha256 $(TOP_SDC) flow/rsp_top/config.mk tools/top.mk flow/rsp_top/cts_repair.tcl flow/rsp_top/clock_balance.tcl tools/timing_extraction.tcl flow/rsp_top/set_rc.tcl flow/rsp_top/layer_rc.tcl flow/rsp_top/report_stage.tcl flow/rsp_top/shift_load.tcl flow/rsp_top/shift_hold.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/4_cts.odb)
 
 cts-top-run:
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
