@@ -1,5 +1,8 @@
 # Clock arrivals and slack for correlation
 
+# Read the extraction procedure
+source [file join [file dirname [info script]] .. .. tools timing_extraction.tcl]
+
 # Read the libraries of one corner and the layout
 foreach file $::env(CORR_LIBS) {
   read_liberty $file
@@ -35,7 +38,7 @@ read_sdc $::env(CORR_SDC)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CORR_EXTRACT)]} {
   source [expr {[info exists ::env(CORR_RC)] ? $::env(CORR_RC) : "$::env(PLATFORM_DIR)/setRC.tcl"}]
-  extract_parasitics -for_timing -ext_model_file $::env(CORR_EXTRACT) {*}[expr {[info exists ::env(CORR_EXTRACT_ARGS)] ? $::env(CORR_EXTRACT_ARGS) : ""}]
+  extract_for_timing $::env(CORR_EXTRACT) {*}[expr {[info exists ::env(CORR_EXTRACT_ARGS)] ? $::env(CORR_EXTRACT_ARGS) : ""}]
 }
 if {[info exists ::env(CORR_ESTIMATE)]} {
   source $::env(CORR_RC)

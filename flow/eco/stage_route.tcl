@@ -1,5 +1,8 @@
 # ECO detailed routing, antennas and fill
 
+# Read the extraction procedure
+source [file join [file dirname [info script]] .. .. tools timing_extraction.tcl]
+
 # Load both corners and the functional constraints
 define_corners slow fast
 foreach corner {slow fast} {
@@ -62,7 +65,7 @@ write_db $::env(ECO_ROUTE_DB)
 write_def $::env(ECO_DEF)
 
 # Report timing on the extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_for_timing $::env(RCX_RULES)
 write_spef $::env(ECO_SPEF)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -1,5 +1,8 @@
 # Clock branch balance
 
+# Read the extraction procedure
+source [file join [file dirname [info script]] .. .. tools timing_extraction.tcl]
+
 # Bring each clock gate's branch and each bank to the mean of the top's clk_core registers
 # The tree builder balances a bank by the early end of its own tree, and the placement estimate
 # reads a branch up to 0.3 ns short where its wires detour through crowded channels. Behind the
@@ -160,7 +163,7 @@ set ::bank_max [view_table $view_text max]
 # Measure the top's mean and every branch on the slow extraction
 proc ::measure_branches {} {
   if {$::env(CLOCK_BALANCE_STAGE) eq "routes"} {
-    extract_parasitics -for_timing -ext_model_file $::env(CORNER_RULES_DIR)/slow.rules
+    extract_for_timing $::env(CORNER_RULES_DIR)/slow.rules
   } else {
     estimate_parasitics -placement
   }

@@ -1,5 +1,8 @@
 # clk_fab padding on the routed wires
 
+# Read the extraction procedure
+source [file join [file dirname [info script]] .. .. tools timing_extraction.tcl]
+
 # Lengthen the clk_fab pad chain until it reaches the clk_core mean
 # The chain is chosen behind the tree on placement estimates. Here each corner's mean is read
 # on that corner's extraction: late arrivals at slow on maximum RC, early ones at fast on
@@ -16,9 +19,9 @@ proc ::clock_means {clock kind} {
 }
 
 proc ::corner_gaps {} {
-  extract_parasitics -for_timing -ext_model_file $::env(CORNER_RULES_DIR)/slow.rules
+  extract_for_timing $::env(CORNER_RULES_DIR)/slow.rules
   set slow [expr {[clock_means clk_fab max] - [clock_means clk_core max]}]
-  extract_parasitics -for_timing -ext_model_file $::env(CORNER_RULES_DIR)/fast.rules
+  extract_for_timing $::env(CORNER_RULES_DIR)/fast.rules
   set fast [expr {[clock_means clk_fab min] - [clock_means clk_core min]}]
   list $slow $fast
 }

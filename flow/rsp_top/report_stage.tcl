@@ -1,5 +1,8 @@
 # Stage timing, clock and area report
 
+# Read the extraction procedure
+source [file join [file dirname [info script]] .. .. tools timing_extraction.tcl]
+
 # Load one corner, as sign-off does
 set corner $::env(STAGE_CORNER)
 foreach file $::env([string toupper $corner]_LIB_FILES) {
@@ -16,7 +19,7 @@ source $::env(LAYER_PARASITICS_FILE)
 switch $::env(STAGE_PARASITICS) {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
-  extraction { extract_parasitics -for_timing -ext_model_file $::env(CORNER_RULES_DIR)/$corner.rules }
+  extraction { extract_for_timing $::env(CORNER_RULES_DIR)/$corner.rules }
 }
 
 # Report setup and hold
