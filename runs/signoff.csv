@@ -24,20 +24,20 @@ rsp_top,bench_lanes,16
 rsp_top,bench_load_end_ns,57031
 rsp_top,bench_load_start_ns,53097
 rsp_top,bench_slot_latency_cycles,586
-rsp_top,cell_area_um2,482081
-rsp_top,core_area_um2,1.26073e+06
-rsp_top,die_area_um2,7.78503e+06
-rsp_top,excepted_endpoints,689
+rsp_top,cell_area_um2,491378
+rsp_top,core_area_um2,1.26091e+06
+rsp_top,die_area_um2,7.78609e+06
+rsp_top,excepted_endpoints,709
 rsp_top,exceptions,22
-rsp_top,hold_slack_ns,0.083738
+rsp_top,hold_slack_ns,0.075236
 rsp_top,max_delays_ns,7.1428
 rsp_top,period_ns,7.1428
-rsp_top,power_mw,95.6421
-rsp_top,setup_slack_ns,0.20477
+rsp_top,power_mw,96.2498
+rsp_top,setup_slack_ns,0.337389
 rsp_top,slot_latency_margin,84
-rsp_top,synth_cells,17120
-rsp_top,timed_endpoints,22098
-rsp_top,wire_length_um,2.91514e+06
+rsp_top,synth_cells,17135
+rsp_top,timed_endpoints,22168
+rsp_top,wire_length_um,2.91299e+06
 rsp_top_eco1,bench_idle_end_ns,185287
 rsp_top_eco1,bench_idle_start_ns,164287
 rsp_top_eco1,bench_lanes,16
