@@ -7,8 +7,9 @@ review of the first plan, and rows DR-14 to DR-18 from a second review of the
 plan after those fixes. Every case held for the plan as it then stood, and
 each fix below is part of *Bismuth-RSP plan*. Rows DR-19 to DR-25 are cases
 that the closure runs found in the layouts and in the project's own checks;
-each names the runs in runs/ that found and fixed it, and DR-25 is still
-open. Rows DR-26 to DR-30 are cases that ECO 1 found; DR-28 is open.
+each names the runs in runs/ that found and fixed it. Rows DR-26 to DR-30
+are cases that ECO 1 found; DR-28 stays open for release 1.1. Rows DR-31 to
+DR-35 are cases that the correlation study and release 1.2 found.
 
 Tests are runs of the top-level testbench, named by the plusarg that selects
 them. Flow runs are sign-off timing at the slow and fast corners and the
@@ -228,8 +229,10 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
        passes the 0.6 ns limit with 0.03 ns to spare and misses the plan's
        0.5 ns aim (R52).
      - minor (margin)
-     - Open: balancing the profile control's branch against the search's
-       needs a tree change and a new layout of the top.
+     - Closed in release 1.2. The leaf net read short (DR-31), and the
+       estimate reads a branch that detours through the crowded channel by
+       the profile SRAMs short; the routed clock balance mends both (DR-33).
+       Flat skew 0.396 ns at slow and 0.219 ns at fast (R68).
      - ``make clock-skew``
    * - DR-26
      - The patched RTL, synthesized with the released settings, gives
@@ -282,3 +285,46 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
      - cones.py pairs registers without the tag, and the patch keeps the
        released names.
      - ``make eco1-patch`` (R60)
+   * - DR-31
+     - The platform's RC script gives the cuts Via1 to Via4 2 ohm, a tenth of
+       the technology's 20 ohm that sign-off's extraction uses. The flow's
+       extraction and estimates take their cuts from it, so release 1.0's
+       clock paths read 0.36 ns short at slow (R65).
+     - major (correlation)
+     - The flow's RC script sets the cuts at the technology's values for
+       every corner.
+     - R65, ``make fit-rc``
+   * - DR-32
+     - The flow extracted at nominal for both corners, where sign-off times
+       slow on 1.12 times the capacitance and fast on 0.88 times (R65).
+     - major (correlation)
+     - Each extraction in the flow reads the rules scaled for its corner, and
+       the routed repairs time setup at slow and hold at fast on their own
+       extraction. Clock arrivals are within 0.025 ns of sign-off's (R68).
+     - R65, R68
+   * - DR-33
+     - The tree builder balances a bank by the early end of its own tree,
+       so the banks' registers ended 0.27 to 0.32 ns before the top's mean,
+       and the placement estimate reads a branch whose wires detour through
+       a crowded channel short: the profile control's gated branch was
+       0.32 ns late on the routes. Flat skew 0.714 ns at slow (R66).
+     - major (skew)
+     - On the routed wires each gate's branch and each bank is brought to
+       within 0.08 ns of the top's register mean on the slow extraction
+       (plan, Clock tree). 0.396 ns at slow (R68).
+     - ``make clock-skew``
+   * - DR-34
+     - The router's buffer removal refuses clock tree buffers, so the first
+       balance took nothing out of the late chains (R67).
+     - minor (flow)
+     - The balance takes a buffer out by handing its loads to its input net
+       in the database.
+     - R67, R68
+   * - DR-35
+     - A delay cell right at a bank's clock pin slows the edge there, and the
+       bank's view then gives its own tree more delay, so the banks came
+       0.13 ns later than aimed (R67).
+     - minor (skew)
+     - A sg13g2_buf_8 drives each bank's pin, with the delay cells ahead of
+       it, and the bank's arrival is read with its tree at the pin's slew.
+     - R68

@@ -387,21 +387,112 @@ and 0.51 ns at 5.1 ns.
 The SRAM clock pins are balanced with the registers. An SRAM may be clocked
 early only by what the measured register spread leaves of the 0.6 ns, and none
 of the SRAM paths below needs it. Gated and ungated branches part at the
-roots, so the tree must balance them within the same target. The bank's tree
-is built first. The top then balances its own registers against the arrival at
-each bank's clock pin plus the insertion inside the bank, read from the bank's
-timing view, whose parasitics come from the kit's extraction rules (run R45).
-The top's tree is built for skew alone. Its placement estimate reads the top's
-own branches 0.5 to 0.9 ns short of sign-off's extraction at slow, while the
-banks' views read them as sign-off does, so each bank's ``clk_core`` pin is
-then delayed 0.45 ns behind the tree by a buffer and delay cells (runs R48 and
-R49). The ``clk_fab`` tree is small and is padded to the ``clk_core``
-insertion. The padding is chosen behind the tree, and on the routed wires its
-delay cells are lengthened, within their footprint, until the ``clk_fab``
-registers trail the top's ``clk_core`` mean by 0.45 ns on the router's
-extraction, which reads the ``clk_core`` tree about 0.35 ns shorter than
-sign-off (run R52). The ``clk_fab`` registers then sit inside the flat
-``clk_core`` range.
+roots, so the tree must balance them within the same target. The plan aims at
+0.5 ns at both corners, which keeps 0.1 ns of the limit.
+
+The bank's tree is built first, and its timing view carries the insertion
+inside the bank as clock tree path delays. The top's tree is built for skew
+alone on the placement estimate of the Parasitics section below, with every
+bank's ``clk_core`` pin as a sink whose insertion the tree builder reads from
+the view. That estimate is right on average (release 1.2's top registers
+within 0.02 ns of sign-off at slow) but not branch by branch. A branch whose
+wires detour through a crowded channel reads short, and the profile control's
+gated branch, whose chain crosses the channel between the profile SRAM
+columns, was 0.32 ns late on the routed layout in the first 1.2 build (run
+R66). In release 1.0 the same branch, fed over 1.4 mm by a leaf net shared
+with the result queue's gate and read with a tenth of the cut resistance,
+ended 0.57 ns after the search (DR-25). The tree builder also balances each
+bank by the early end of its own tree, so the banks' registers came 0.27 to
+0.32 ns before the top's mean.
+
+Both are mended on the routed wires, where the flow's extraction reads clock
+arrivals within 0.03 ns of sign-off's. Right after detailed routing the flow
+extracts the slow corner and compares the mean arrival of each clock gate's
+registers, and of each bank's registers (its pin's arrival plus the middle
+of its minimum and maximum clock tree path at the pin's slew), with the mean
+of the top's ``clk_core`` registers. A branch more than 0.08 ns late loses
+buffers of the single-fanout chain ahead of its gate, as far as they do not
+overshoot. A branch or bank more than 0.08 ns early gains delay cells at its
+root, and a bank's pin gets a sg13g2_buf_8 first, because a slow edge at the
+pin lengthens the bank's own tree. The gates are taken from the root down,
+so a shift carries to the gates below. The tolerance of 0.08 ns leaves the
+branch means within 0.16 ns of each other, to which each branch's own spread
+(up to 0.1 ns) and a bank's 0.21 ns are added, inside the 0.5 ns aim. Only
+the changed nets are routed again.
+
+The ``clk_fab`` tree is small and is padded to the ``clk_core`` insertion
+behind the tree. On the routed wires its delay cells are lengthened, within
+their footprint, until the ``clk_fab`` mean reaches the ``clk_core`` mean on
+each corner's extraction.
+
+Parasitics
+~~~~~~~~~~
+
+Sign-off extracts the layout once with the kit's rules, cuts at the
+technology's resistance (20 ohm for Via1 to Via4), and times slow on 1.12
+times that capacitance and fast on 0.88 times, with the same resistance. The
+flow does the same. Each extraction inside the flow (the routed repairs, the
+clock balance, the ``clk_fab`` trim and the stage reports) reads the rules
+with their capacitance scaled for its corner, and the cuts at 20 ohm. The
+platform's RC script gives the cuts 2 ohm, which made every clock path of
+release 1.0 read 0.36 ns short at slow, and the flow extracted at nominal for
+both corners (run R65). The routed repairs time setup at slow on the maximum
+extraction, then hold at fast on the minimum one.
+
+The estimates before routing take layer and wire RC for each corner, fitted
+by ``make fit-rc`` to release 1.0's routed top (``flow/rsp_top/fit_rc.py``,
+which writes ``flow/rsp_top/layer_rc.tcl``). Layer values are a least-squares
+fit of each net's extracted capacitance, and of its resistance less its cuts,
+to its routed length on each layer. Wire values, which the placement estimate
+uses, are each net class's extracted totals over its estimated length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fit (slow; fast capacitance is 0.88/1.12 of it)
+     - Resistance
+     - Capacitance
+     - Residual per net, RMS
+   * - Metal2 (with Metal1)
+     - 0.826 ohm/um
+     - 164.6 aF/um
+     - capacitance 23.3%, resistance 20.1% over 21,928 nets
+   * - Metal3
+     - 0.463 ohm/um
+     - 230.8 aF/um
+     -
+   * - Metal4
+     - 0.447 ohm/um
+     - 192.6 aF/um
+     -
+   * - Metal5
+     - 0.447 ohm/um
+     - 197.5 aF/um
+     -
+   * - clock wires, per um of estimated length
+     - 3.522 ohm/um
+     - 170.7 aF/um
+     - capacitance 23.0% over 1,187 nets
+   * - signal wires, per um of estimated length
+     - 1.996 ohm/um
+     - 218.4 aF/um
+     - capacitance 36.0% over 20,741 nets
+
+The layer fit is within 0.8% in summed capacitance and 5.5% in summed
+resistance. The per-net residual is large because short nets carry pin
+access that no length predicts, and long nets detour. On release 1.0's
+near-critical paths (1,703 endpoints at slow) the placement estimate with
+these values reads the data path 0.118 ns long on average; it reads it short
+by more than 0.048 ns in 5% of cases and by more than 0.12 ns in 1%. The
+setup margin of the repairs behind the tree (``SETUP_SLACK_MARGIN``) is that
+0.12 ns. On the routes the flow's extraction reads clock arrivals at most
+0.026 ns late and setup at most 0.023 ns pessimistic at slow (run R65), so
+the routed repair aims at 0.05 ns.
+
+Capacitance limits are cut to the Liberty value over 1.15 ahead of global
+routing, where the estimate's error on single nets is large, and over 1.03
+on the routes, where the flow's extraction reads clock nets 4.9% and signal
+nets 1.4% above sign-off's.
 
 SRAM timing
 ~~~~~~~~~~~
@@ -631,12 +722,14 @@ crosses the band once, which clk_ring's 40 ns period allows.
 The top's own content sets its core. With the four bank dies of area B and
 the top's cells and SRAMs of area C, the core is C / 0.54 + B at 1.6:1, and the
 channel between the bank columns is what the width leaves after two bank
-dies. At RTL freeze C is 799,522 um2 (426,800 um2 of cells after global
-placement of the scan netlist, 372,722 um2 of SRAM) and a bank die is
-1,722.72 x 880.74 um, so the core is about 3,474 x 2,170 um, the channel about
-29 um and the band about 408 um high. The outline script counts C from the
-netlist before placement, rounds the width up to a site and the height down to
-a row, and stops when the channel is over 40 um or under what the south ports
+dies. For release 1.2, whose RTL carries FLOOR, C is 800,120 um2 (427,398 um2
+of cells after global placement of the scan netlist, 372,722 um2 of SRAM) and
+a bank die is 1,722.72 x 880.74 um, so the core is 3,474.72 x 2,169.72 um
+(the outline script's 54.2%, 54.4% measured after global placement, run
+R68), the channel 29.28 um and the band 408.24 um high. The die is
+3,515.04 x 2,215.08 um. The outline script counts C from the netlist before
+placement, rounds the width up to a site and the height down to a row, and
+stops when the channel is over 40 um or under what the south ports
 need.
 
 The 54 south ports (ring, ``clk_ring``, ``rst_ring_n`` and scan) cross the
@@ -752,6 +845,10 @@ so in a quiet channel it is a few magnitude steps and one noise tap ahead of
 the first path can be taken as the leading edge. FLOOR, in bits 15:8 of the
 top register THRESHOLD, raises the threshold to at least 16 times its value
 (see Search in the interface specification). The banks are not touched.
+Release 1.2 carries FLOOR in its RTL and is built from synthesis, so this
+section records how release 1.1 was made (commit 43fe368). The file and
+target names below are those of that commit; on main the same scripts are
+the block's general ECO flow, described at the end of this section.
 
 Function
 ~~~~~~~~
@@ -946,7 +1043,7 @@ The smaller forms put an 8-bit compare and select behind the released adder,
 which adds about 1 ns to a path that the repairs, held to the changed nets,
 can't win back, and their buffers outweigh the saving. With 1,016 um2 of
 flops and about 900 um2 of logic as synthesized, the ECO can't stay within
-the half point on the frozen outline; the miss stands in signoff/pending and
+the half point on the frozen outline; the miss stood in signoff/pending of release 1.1 and
 release 1.1 is not signed off while it does.
 
 Figures from runs
@@ -972,3 +1069,33 @@ them.
      - idle-ratio script on the workload run's activity
    * - slot latency and lanes
      - the testbench's workload run
+
+ECO flow
+~~~~~~~~
+
+The ECO flow changes the released routed top rather than building a new one.
+You give its inputs on the make command line, because the repository keeps
+none of them. ``ECO_FLOW_RTL_PATCH`` names the patch of rtl/, and
+``ECO_FLOW_EXTRA_PATCHES`` can name further patches of model/, tb/ or tests/.
+``ECO_FLOW_REGISTERS`` names the list of registers whose next state the patch
+changes. ``ECO_FLOW_SIGNOFF`` names the ECO's sign-off configuration, which
+``signoff-eco``, ``eco-checks`` and ``eco-views`` need. By default the ECO
+applies to the top that the same checkout builds, and make builds that top
+first. The ``ECO_FLOW_RELEASE_*`` variables can name another release's
+synthesized netlist, routed database, routed netlist, scan chain record and
+final DEF, and all five must then be given. A target stops before any work
+when an input that it needs is missing.
+
+``make eco-final`` applies the patches to a copy of the sources in
+build/eco/src, synthesizes the patched RTL, and copies the changed cones into
+the released routed database, where they are placed, stitched, repaired and
+routed. ``make signoff-eco`` then compares the stage's sweep list with the
+configuration's frozen exceptions and signs off the result. ``make
+eco-checks`` runs the project's checks on the ECO'd layout, and ``make
+eco-views`` writes its hand-off views. ``make signoff`` runs no ECO target,
+and ``make views`` writes the ECO'd top's views only with ``VIEWS_ECO=1``.
+``ECO_FLOW_REUSE=1`` lets the cones take routed nets of equal function. The
+flow last ran from commit 43fe368 as ECO 1, which added FLOOR to release
+1.0's routed top for release 1.1. It has not run on release 1.2, whose
+extraction and clock balance (Clock tree and Parasitics above) the stage's
+own repairs do not yet use.
