@@ -5,7 +5,10 @@ Bismuth-RSP integration notes
 macro in IHP SG13G2 that contains the four hardened correlator banks
 (``rsp_bank``) and the four profile SRAMs. You integrate it from the views
 that ``make views`` writes, and you drive its ports as *Bismuth-RSP
-interface* specifies. Every figure below names the run that made it.
+interface* specifies. This edition describes release 1.2, the top rebuilt
+from the RTL with FLOOR (THRESHOLD bits 15:8), and its figures come from
+the clean release run R71 unless a row names another run. Every figure
+below names the run that made it.
 runs/index.rst gives the commit of each run, and the records in runs/ give
 the reports.
 
@@ -72,12 +75,13 @@ corner. Use these files and not the committed ones.
 Each view SDC names one reference pin for each clock's port budgets,
 picked with all three corners loaded, while sign-off picks the register
 nearest the mean at each corner alone. At the other corners that register
-can lie a little off the mean: in the release run R54 the shift mode's
-``clk_core`` reference pin arrives 1.480 ns at fast against sign-off's
-mean of 1.414 ns, so ``make views-check`` reads the top's shift hold at
-fast as +0.032 ns (``u_ring_node`` to ``scan_out[1]``) where sign-off reads
-+0.084 ns, and its functional setup at slow as +0.190 ns against +0.205 ns.
-The views' figures are the stricter ones.
+can lie a little off the mean. In release 1.0 (R54) the shift mode's
+``clk_core`` reference pin arrived 1.480 ns at fast against sign-off's
+mean of 1.414 ns, so ``make views-check`` read the top's shift hold at fast
+as +0.032 ns where sign-off read +0.084 ns. The views' figures are the
+stricter ones. In release 1.2 (R71) the views read the top's shift hold at
+fast as +0.022 ns at ``scan_out`` where sign-off reads +0.075 ns, and its
+functional setup at slow as +0.326 ns against +0.337 ns.
 
 The bank's views in build/views/rsp_bank/ carry the same names with
 ``rsp_bank``. You need them only to time, simulate or check the top flat,
@@ -101,57 +105,58 @@ reports the worst setup and hold slack. Finally it compares the top's
 Liberty arcs with the top's own timing at each corner, bus by bus. Its logs
 are in build/views/check/.
 
-Release 1.1
------------
+Earlier releases
+----------------
 
-Release 1.1 is release 1.0's top with ECO 1, which adds FLOOR to the top
-register THRESHOLD (hop 0, address 0x01, bits 15:8, reset 0). The threshold
-becomes at least 16 times FLOOR (see First-path search in the interface
-specification). With FLOOR at 0 every result and register read equals
-release 1.0's, so software written for 1.0 runs unchanged. The banks are
-release 1.0's, and their views are the same files.
-
-``make views`` also writes the ECO'd top's views, with the same names and
-contents as the table above, into build/eco1/views/rsp_top/, and reads them
-back (alone: ``make eco1-views``). The ECO keeps the top's ports, pin shapes, pin
-order, outline, placement and clock tree (sign-off's frozen check), so the
-LEF abstract and the chip's floorplan stay as for 1.0. What changes at the
-top's boundary:
+Release 1.1 (commit 43fe368) is release 1.0's routed top with ECO 1, which
+adds the same FLOOR field. Its views come from that commit (``make views``
+there writes them into build/eco1/views/), and its utilization of 54.6%
+misses the outline's 54% within half a point, so it is not signed off.
+Release 1.2 carries FLOOR in its RTL and is a new layout, so its views
+replace both earlier releases' as a whole. With FLOOR at 0 every result and
+register read equals release 1.0's, so software written for 1.0 runs
+unchanged. What changes at the top's boundary between the releases:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.0 (R54)
-     - Release 1.1 (R62)
+     - Release 1.2 (R71)
    * - setup and hold slack at sign-off
      - +0.205 ns, +0.084 ns
-     - +0.205 ns, +0.084 ns
-   * - ``clk_core`` insertion, slow
+     - +0.337 ns, +0.075 ns
+   * - ``clk_core`` insertion, slow (flat)
      - 3.657 ns
-     - 3.658 ns
-   * - flat skew, slow
-     - 0.570 ns
-     - 0.571 ns
+     - 2.733 ns
+   * - flat skew, slow and fast
+     - 0.570 ns, 0.223 ns
+     - 0.394 ns, 0.245 ns
+   * - die
+     - 3,514.56 x 2,215.08 um
+     - 3,515.04 x 2,215.08 um
+   * - channel between the bank columns
+     - 28.80 um
+     - 29.28 um
    * - scan chain lengths (shift cycles)
      - 1,179 to 1,182
-     - 1,179 to 1,188 (chains 5, 7, 8, 11 and 13 longer)
+     - 1,180 to 1,183
    * - standard cells, cell area
      - 24,604, 482,081 um2
-     - 24,807, 484,701 um2
+     - 24,794, 491,378 um2
 
-Use the 1.1 scan chain record (build/eco1/stage/scan_chains.txt) for test
-patterns, since 16 flops joined five chains.
+The bank is release 1.0's, rebuilt byte for byte, and its views are the
+same files.
 
 Outline and pins
 ----------------
 
 ==================================  =============================  ==========================
-Item                                rsp_top (R54 layout)           rsp_bank (abstract of the
-                                                                   R54 layout)
+Item                                rsp_top (R71 layout)           rsp_bank (abstract of the
+                                                                   R71 layout)
 ==================================  =============================  ==========================
-Die                                 3,514.56 x 2,215.08 um         1,722.72 x 880.74 um
-Core                                3,474.24 x 2,169.72 um         1,702.56 x 858.06 um
+Die                                 3,515.04 x 2,215.08 um         1,722.72 x 880.74 um
+Core                                3,474.72 x 2,169.72 um         1,702.56 x 858.06 um
 Margin from die to core, x and y    20.16 and 22.68 um             10.08 and 11.34 um
 Signal pins                         286 on the west, east and      205 on the north edge,
                                     south edges, Metal2 to Metal4  Metal4
@@ -162,7 +167,7 @@ Placement halo inside               20 um round each bank and      4 um round ea
                                     profile SRAM
 ==================================  =============================  ==========================
 
-The top's outline is that of the release run R54. It is sized from the top's own
+The top's outline is that of the release run R71. It is sized from the top's own
 content at 54% utilization plus the four bank dies, at 1.6:1, so it moves a
 little with the netlist. The LEF in the views is the binding outline.
 
@@ -172,20 +177,20 @@ rsp_top
 The banks stand in a 2x2 at the corners of the core. Banks 0 and 1 form the
 southern row and banks 2 and 3 the northern one, each row from west to
 east, and the northern pair is mirrored (MX) so that every bank's pins face
-the central band. In R54 the band is 408.24 um high (y = 903.42 to
-1,311.66 um) and the channel between the bank columns is 28.80 um wide
-(x = 1,742.88 to 1,771.68 um). The band holds the top's logic and, at its
+the central band. In R71 the band is 408.24 um high (y = 903.42 to
+1,311.66 um) and the channel between the bank columns is 29.28 um wide
+(x = 1,742.88 to 1,772.16 um). The band holds the top's logic and, at its
 east end, the four profile SRAMs in a 2x2. The bank halos cover the channel,
 so no cell is placed in it and it carries only the south ports' wires.
 
 =====  ======================================  =====  =================  ===========================
-Edge   Ports                                   Count  Layer              Span in R54
+Edge   Ports                                   Count  Layer              Span in R71
 =====  ======================================  =====  =================  ===========================
 west   ``smp_*``, ``clk_smp``, ``rst_smp_n``   51     Metal3             y = 903.42 to 1,311.66 um
 east   ``cmd_*``, ``res_*``, ``prf_*``,        181    Metal3             y = 903.42 to 1,311.66 um
        ``clk_core``, ``rst_core_n``,
        ``clk_fab``, ``rst_fab_n``
-south  ``ring_*``, ``clk_ring``,               54     Metal2 and Metal4  x = 1,714.08 to 1,800.00 um
+south  ``ring_*``, ``clk_ring``,               54     Metal2 and Metal4  x = 1,713.60 to 1,800.96 um
        ``rst_ring_n``, ``scan_*``
 north  none                                    0
 =====  ======================================  =====  =================  ===========================
@@ -246,11 +251,11 @@ and belongs to the chip's own budget.
 ========  =========================  ============================  ===========================
 Level     Fed at                     Worst drop                    Source
 ========  =========================  ============================  ===========================
-rsp_bank  every TopMetal1 strap      0.021%                        sign-off, R54
+rsp_bank  every TopMetal1 strap      0.021%                        sign-off, R71
 rsp_bank  only the crossings with    0.029% on ``VDD`` (0.35 mV),  ``make bank-ir-context`` on
-          the top's TopMetal2        0.028% on ``VSS`` (0.34 mV)   the R54 top and bank
+          the top's TopMetal2        0.028% on ``VSS`` (0.34 mV)   the R71 top and bank
           straps                                                   bank, at 1.2 V and 18.72 mW
-rsp_top   its TopMetal2 pins         0.117% (1.40 mV)              sign-off, R54
+rsp_top   its TopMetal2 pins         0.141% (1.69 mV)              sign-off, R71
 ========  =========================  ============================  ===========================
 
 Clocks
@@ -289,22 +294,23 @@ arrival, so that both sides see the same edge at the same time. Any
 difference between the two adds to your side of a port path or takes from
 it, one for one.
 
-.. table:: Mean clock arrival that the port budgets count from (ns, sign-off's timing of the top, release run R54)
+.. table:: Mean clock arrival that the port budgets count from (ns, the constraints' mean on sign-off's parasitics of the top, R70 and R71's layout)
 
    ============  =====  =====  =====
    Clock         slow   typ    fast
    ============  =====  =====  =====
-   ``clk_core``  3.152  2.069  1.414
-   ``clk_fab``   3.207  2.061  1.418
-   ``clk_smp``   0.931  0.591  0.400
-   ``clk_ring``  2.390  1.505  1.008
+   ``clk_core``  2.453  1.593  1.105
+   ``clk_fab``   2.523  1.617  1.112
+   ``clk_smp``   1.056  0.663  0.442
+   ``clk_ring``  2.182  1.364  0.907
    ============  =====  =====  =====
 
 The bank's own sign-off gives means of 1.255, 0.794 and 0.525 ns for
 ``clk_core`` and 1.258, 0.777 and 0.507 ns for ``clk_ring`` at slow, typ
-and fast, from its clock pins (R54). Inside the top each bank's
-``clk_core`` pin is reached through the top's tree and a buffer and delay
-cells, so these figures matter only where you take the bank alone.
+and fast, from its clock pins (R54, the same layout as R71). Inside the top each bank's
+``clk_core`` pin is reached through the top's tree, a sg13g2_buf_8 and delay
+cells that the clock balance places (doc/plan.rst, Clock tree), so these
+figures matter only where you take the bank alone.
 
 The shift mode gives the same arrivals.
 
@@ -316,18 +322,18 @@ registers fall inside the ``clk_core`` range. These limits cover the block
 alone, and the skew of your tree between the block's clock ports is outside
 them.
 
-.. table:: Flat clock arrival over both levels (ns, make clock-skew on sign-off's parasitics, R54)
+.. table:: Flat clock arrival over both levels (ns, make clock-skew on sign-off's parasitics, R71)
 
    ======  ==============  ==============  ==============  =====  ===========  =========
    Corner  ``clk_core``,   ``clk_core``,   ``clk_fab``     Skew   Skew with    Insertion
            top's           banks'                                 ``clk_fab``
            registers       registers
    ======  ==============  ==============  ==============  =====  ===========  =========
-   slow    3.093 to 3.657  3.087 to 3.404  3.345 to 3.417  0.570  0.570        3.657
-   fast    1.402 to 1.625  1.452 to 1.604  1.478 to 1.516  0.223  0.223        1.625
+   slow    2.339 to 2.733  2.499 to 2.724  2.636 to 2.695  0.394  0.394        2.733
+   fast    1.056 to 1.251  1.131 to 1.301  1.155 to 1.194  0.245  0.245        1.301
    ======  ==============  ==============  ==============  =====  ===========  =========
 
-The skew check counts 17,758 ``clk_core`` pins (17,722 register and 36 SRAM
+The skew check counts 17,774 ``clk_core`` pins (17,738 register and 36 SRAM
 clock pins) and 83 ``clk_fab`` pins. It takes the late arrival at each pin,
 which carries the 5% derate, so compare its figures with each other and not
 with sign-off's means.
@@ -421,7 +427,7 @@ port, so each limit is two edges shorter.
 The testbench's ``reset_min`` run applies every reset at its minimum length,
 alone at several phases of a FIFO write, a ring access and a fabric read,
 and all together in mid-traffic, and checks every slot after it against the
-model. It passes in sign-off's bench check (R54).
+model. It passes in sign-off's bench check (R71).
 
 Scan
 ----
@@ -435,19 +441,19 @@ mode, and the hops into and out of the banks stay on ``clk_core``. An
 or crosses a partition edge. Each ``scan_out`` is gated by ``scan_en`` and
 is 0 in the functional mode.
 
-.. table:: Chains (make scan-shift on the R54 layouts)
+.. table:: Chains (make scan-shift on the R71 layouts)
 
    ========  ======  ======================  ==============  ============
    Level     Chains  Flops a chain           Lockup latches  Shift cycles
                                              a chain         a chain
    ========  ======  ======================  ==============  ============
    rsp_bank  4       888, 888, 888 and 889   0, 0, 0 and 1   888 to 889
-   rsp_top   16      291 to 293 of the       3 or 4          1,179 to
-                     top's, plus the bank's                  1,182
+   rsp_top   16      292 to 294 of the       3 or 4          1,180 to
+                     top's, plus the bank's                  1,183
                      chain
    ========  ======  ======================  ==============  ============
 
-A full load of the longest chain takes 1,182 cycles at 40 ns, which is
+A full load of the longest chain takes 1,183 cycles at 40 ns, which is
 47.3 us.
 
 ==========  ===========  =============  ===========================  ====================
@@ -537,7 +543,7 @@ under scan hops, and the rest under other.
 - Other is every remaining path, such as the banks' slot pins and the SRAM
   read data.
 
-.. table:: Hold-buffer area by crossing class (make hold-buffers on the R54 layouts)
+.. table:: Hold-buffer area by crossing class (make hold-buffers on the R71 layouts)
 
    ================  =====  =========  =====  =====  =========  =====
    Class             rsp_bank                 rsp_top
@@ -545,14 +551,14 @@ under scan hops, and the rest under other.
    \                 Cells  Area       Share  Cells  Area       Share
                             (um2)                    (um2)
    ================  =====  =========  =====  =====  =========  =====
-   SRAM pins         320    4,162.2    1.09%  170    2,222.6    0.46%
-   sample broadcast  57     756.6      0.20%  3      21.8       0.00%
+   SRAM pins         320    4,162.2    1.09%  219    2,692.6    0.55%
+   sample broadcast  57     756.6      0.20%  1      7.3        0.00%
    window buses      1      7.3        0.00%  0      0          0%
-   fabric crossing   0      0          0%     90     870.9      0.18%
-   scan hops         3      21.8       0.01%  174    2,057.5    0.43%
-   other             26     203.2      0.05%  45     350.2      0.07%
-   total             407    5,151.1    1.34%  482    5,523.0    1.15%
-   limit                    38,301.6   10%           48,208.1   10%
+   fabric crossing   0      0          0%     5      36.3       0.01%
+   scan hops         3      21.8       0.01%  107    1,460.6    0.30%
+   other             26     203.2      0.05%  165    1,212.0    0.25%
+   total             407    5,151.1    1.34%  497    5,408.8    1.10%
+   limit                    38,301.6   10%           49,137.8   10%
    ================  =====  =========  =====  =====  =========  =====
 
 Idle power
@@ -576,42 +582,41 @@ profiles read, and in which only the clocks run.
 .. table:: Windows of the workload (ns)
 
    ======  ============================  ============================
-   Window  Sign-off's bench at RTL, R54  make idle-ratio on the
-                                         netlists, R54 layouts
+   Window  Sign-off's bench at RTL, R70  make idle-ratio on the
+                                         netlists, R71 layouts
    ======  ============================  ============================
    load    53,097 to 57,031              52,265 to 56,199
    idle    164,287 to 185,287            159,816 to 180,816
    ======  ============================  ============================
 
-.. table:: Idle ratio (make idle-ratio, R54 layouts)
+.. table:: Idle ratio (make idle-ratio, R71 layouts)
 
    ==============================================  ===========  ===========  ======
    Level                                           Load window  Idle window  Ratio
    ==============================================  ===========  ===========  ======
    rsp_bank, ``g_bank[0].u_bank`` (worst of four)  31.768 mW    1.089 mW     3.43%
-   rsp_top, its own cells                          21.136 mW    2.979 mW     14.09%
+   rsp_top, its own cells                          21.385 mW    3.188 mW     14.91%
    ==============================================  ===========  ===========  ======
 
 Open items
 ----------
 
-Both levels are signed off and released. ``rsp_bank`` and ``rsp_top`` give
-SIGNOFF PASS in the release run R54, a clean ``make signoff`` of commit
-6f99531, and again under the release bars (R55), with their outline goals;
-signoff/pending is empty and every one of the project's own checks passes
-on those layouts.
+Release 1.2 is signed off. ``rsp_bank`` and ``rsp_top`` give SIGNOFF PASS
+in the release run R71, a clean ``make signoff``, and again under the
+release bars (R72), with their outline goals, and every one of the
+project's own checks passes on those layouts. Check the Status section of
+README.rst for the commit.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on R54
+     - Figure on R71
      - Note
-   * - flat ``clk_core`` skew with ``clk_fab``
-     - 0.570 ns at slow against the 0.6 ns limit, 0.223 ns at fast
-     - passes with 0.03 ns to spare at slow, short of the plan's 0.5 ns
-       aim: the top's own search branches end at 3.09 ns and the profile
-       control's branch with its SRAMs at 3.66 ns
+   * - idle ratio of the top
+     - 14.91% against 15%
+     - 0.8 points above release 1.0's 14.09%, mostly the clock balance's
+       cells and the longer gated branches that stay clocked while idle
    * - the test-mode capture
      - not timed
      - a capture with ``scan_mode`` high and ``scan_en`` low is timed by
@@ -619,6 +624,3 @@ on those layouts.
    * - offset between the ``clk_core`` and ``clk_fab`` ports
      - not measured
      - time the crossing flat with your trees in place (see Clocks)
-
-Check the Status section of README.rst for the current state before you
-take the views.

@@ -537,3 +537,83 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 484,701
+   * - R65
+     - rsp_top 1.0 and rsp_bank
+     - 73f034d (layouts of 6f99531)
+     - correlation study, flow against sign-off parasitics
+     - +0.205
+     - 0
+     - +0.084
+     -
+     -
+     -
+   * - R66
+     - rsp_top 1.2
+     - ec5216a without the clock balance
+     - routed; slack and skew: flat skew 0.714 ns fails
+     - +0.170
+     - 0
+     - +0.048
+     -
+     -
+     -
+   * - R67
+     - rsp_top 1.2
+     - ec5216a, first balance
+     - routed; flat skew 0.549 ns
+     - +0.172
+     - 0
+     - +0.052
+     -
+     -
+     -
+   * - R68
+     - rsp_top 1.2
+     - ec5216a
+     - whole sign-off: levels and record fail as expected; flat skew 0.396 ns
+     - +0.171
+     - 0
+     - +0.082
+     -
+     - 0
+     - 483,930
+   * - R69
+     - rsp_top 1.2
+     - 4a6a474
+     - routed; slack and skew: flat skew 0.394 ns
+     - +0.337
+     - 0
+     - +0.075
+     -
+     -
+     -
+   * - R70
+     - rsp_bank, rsp_top 1.2
+     - 0664c5d
+     - whole sign-off with --record: SIGNOFF PASS both
+     - +0.694 bank, +0.337 top
+     - 0
+     - +0.050 bank, +0.075 top
+     -
+     - 0
+     - 491,378
+   * - R71
+     - rsp_bank, rsp_top 1.2
+     - 09fac9f
+     - clean make signoff: SIGNOFF PASS both, own checks, views
+     - +0.694 bank, +0.337 top
+     - 0
+     - +0.050 bank, +0.075 top
+     -
+     - 0
+     - 383,016 bank, 491,378 top
+   * - R72
+     - rsp_bank, rsp_top 1.2
+     - 09fac9f
+     - signoff run --release on both levels
+     -
+     -
+     -
+     -
+     -
+     -
