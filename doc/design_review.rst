@@ -202,8 +202,9 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
        earliest, the flat skew was 0.988 ns at slow and two outputs missed
        flat setup by 0.225 ns (R48).
      - serious
-     - Each bank's ``clk_core`` pin gets a buffer and delay cells, 0.45 ns
-       behind the tree, after the tree is built.
+     - Release 1.0: each bank's ``clk_core`` pin got a buffer and delay
+       cells, 0.45 ns behind the tree. Release 1.2 removes the cause
+       (DR-31, DR-32) and computes each bank's delay from its view (DR-33).
      - ``make clock-skew`` (R52)
    * - DR-23
      - The ``clk_fab`` trim aimed at the top's ``clk_core`` mean as the
@@ -211,7 +212,9 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
        which left ``clk_fab`` 0.16 ns before the earliest ``clk_core``
        register (flat skew with ``clk_fab`` 0.731 ns, R51).
      - serious
-     - The trim aims 0.45 ns after that mean (``CLOCK_PAD_LEAD``).
+     - Release 1.0: the trim aimed 0.45 ns after that mean. Release 1.2
+       trims on each corner's extraction, which reads as sign-off does,
+       and aims at the mean itself (DR-32).
      - ``make clock-skew`` (R52)
    * - DR-24
      - A change to the bank's make include wrote the bank's GDS again with
