@@ -610,10 +610,10 @@ corner with the functional constraints; hold is at the fast corner.
    * - R72
      - rsp_bank, rsp_top 1.2
      - 09fac9f
-     - signoff run --release on both levels
+     - ``signoff run --release`` on both levels: SIGNOFF PASS both
+     - +0.694 bank, +0.337 top
+     - 0
+     - +0.050 bank, +0.075 top
      -
-     -
-     -
-     -
-     -
-     -
+     - 0
+     - 383,016 bank, 491,378 top
