@@ -23,10 +23,10 @@ Both reports give ``"release": true`` with nothing not run.
      - +0.694, +0.050 ns
      - +0.337, +0.075 ns
    * - coverage, lines and branches
-     - as the top's bench
+     - 97.5%, 97.2%
      - 97.8%, 97.1%
    * - mutants, all and control
-     - as the top's bench
+     - 86.7%, 85%
      - 90%, 85%
 
 The figures equal R70's record and R71's run.
