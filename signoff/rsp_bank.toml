@@ -91,3 +91,7 @@ reason = "the top bit of the symbol count N only matters for N = 1,024, and the 
 scheme = "qualified"
 from = ["u_ring_node.read_value", "u_ring_node.read_exists"]
 reason = "the read word is captured before the acknowledge rises and held until the next request, and the ring side takes it only after the synchronized acknowledge"
+
+[[goal]]
+figure = "power_mw"                # release 1.2's figure on the whole workload (R71), which power recovery must not raise
+max = 18.7156

@@ -62,7 +62,7 @@ reason = "the ring node's request and acknowledge handshake between clk_ring and
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ingress.u_write.storage"]
+from = ["u_ingress.u_write.g_entry*.entry_data"]
 to = ["u_broadcast.first_data", "u_broadcast.first_tag"]
 reason = "FIFO words, read only below the synchronized write pointer"
 
@@ -88,3 +88,7 @@ scheme = "reset"
 from = ["rst_core_n", "rst_smp_n", "rst_fab_n", "rst_ring_n"]
 modes = ["func"]
 reason = "each reset port is asserted asynchronously and released through a two-flop reset synchronizer in every domain that takes it"
+
+[[goal]]
+figure = "power_mw"                # release 1.2's figure on the whole workload (R71), which power recovery must not raise
+max = 96.2498
