@@ -124,6 +124,17 @@ foreach term [$block getBTerms] {
   }
 }
 set channel_least [expr {$south_ports / $vertical_tracks}]
+
+# Widen the core where the aspect leaves the ports too narrow a channel
+# The height then shrinks to keep the area, so the utilization stays at the target.
+if {$channel < $channel_least} {
+  set core_width [expr {ceil((2 * $bank_width + $channel_least) / $site_width) * $site_width}]
+  set core_height [expr {floor($core_area / $core_width / $row_height) * $row_height}]
+  set channel [expr {$core_width - 2 * $bank_width}]
+  set utilization [expr {100.0 * $content / ($core_width * $core_height - $bank_area)}]
+  puts [format "outline: width set by the channel that the south ports need, aspect %.3f" \
+    [expr {$core_width / $core_height}]]
+}
 puts [format "outline: %d flops, cells %.0f um2 with scan, added %.0f um2, SRAMs %.0f um2, banks %.0f um2" \
   $flops $cell_area $added_area $sram_area $bank_area]
 puts [format "outline: core %.2f x %.2f um at %.1f%%, channel %.2f um for %d south ports (at least %.2f, at most %.2f)" \
