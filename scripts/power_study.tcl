@@ -253,7 +253,7 @@ proc pin_density {pin_name} {
 }
 
 set out [open $::env(POWER_OUT) w]
-puts $out "window,name,master,kind,unit,internal_w,switching_w,leakage_w,clock_pin_w,wire_pf,pin_pf,load_register_pf,load_latch_pf,load_gate_pf,load_macro_pf,load_tree_pf,clock_net,gated,clock_density,q_density"
+puts $out "window,name,master,kind,unit,internal_w,switching_w,leakage_w,clock_pin_w,wire_pf,pin_pf,load_register_pf,load_latch_pf,load_gate_pf,load_macro_pf,load_tree_pf,clock_net,gated,clock_density,q_density,out_net,clock_in_net"
 foreach window {load idle} {
   read_vcd -scope $scope $::env(POWER_[string toupper $window]_VCD)
   # First pass: each cell's power as the window's activity gives it
@@ -282,12 +282,14 @@ foreach window {load idle} {
     set clock_density ""
     set q_density ""
     set gated ""
+    set clock_in ""
     if {[dict exists $clock_part $name]} {
       set clock_pin [dict get $clock_part $name]
       foreach iterm [$inst getITerms] {
         set port [[$iterm getMTerm] getName]
         if {$port in {CLK GATE GATE_N} && [$iterm getNet] ne "NULL"} {
-          set gated [net_gated [[$iterm getNet] getName]]
+          set clock_in [[$iterm getNet] getName]
+          set gated [net_gated $clock_in]
           set clock_density [pin_density $name/$port]
         }
       }
@@ -303,7 +305,7 @@ foreach window {load idle} {
     }
     puts $out [join [list $window $name $master $kind "\"$unit($name)\"" $internal $switching $leakage $clock_pin \
       $wire $pins [dict get $loads register] [dict get $loads latch] [dict get $loads gate] [dict get $loads macro] \
-      [dict get $loads tree] $clock_out $gated $clock_density $q_density] ,]
+      [dict get $loads tree] $clock_out $gated $clock_density $q_density "\"$out_net\"" "\"$clock_in\""] ,]
   }
   puts "power-study: $level $window window written"
 }
@@ -313,7 +315,7 @@ close $out
 if {[info exists ::env(POWER_NETS_OUT)]} {
   read_vcd -scope $scope $::env(POWER_LOAD_VCD)
   set nets_out [open $::env(POWER_NETS_OUT) w]
-  puts $nets_out "net,wire_pf,pin_pf,density_load,driver"
+  puts $nets_out "net,wire_pf,pin_pf,density_load,driver,macro_pins"
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} { continue }
     set driver ""
@@ -331,14 +333,20 @@ if {[info exists ::env(POWER_NETS_OUT)]} {
     }
     if {$driver eq ""} { continue }
     lassign [net_caps [$net getName]] wire pins
-    if {$wire < 0.05} { continue }
+    # List the macro pins on the net, so that the bank interface can be told apart
+    set macro_pins {}
+    foreach iterm [$net getITerms] {
+      if {[cell_kind [[[$iterm getInst] getMaster] getName]] eq "macro"} {
+        lappend macro_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
     set density ""
     if {[string first / $driver] >= 0} {
       set density [pin_density $driver]
     } else {
       catch {set density [lindex [get_property [get_ports $driver] activity] 0]}
     }
-    puts $nets_out [join [list "\"[$net getName]\"" $wire $pins $density "\"$driver\""] ,]
+    puts $nets_out [join [list "\"[$net getName]\"" $wire $pins $density "\"$driver\"" "\"[join $macro_pins { }]\""] ,]
   }
   close $nets_out
 }
