@@ -210,11 +210,6 @@ proc net_caps {net_name} {
       set master [[[$iterm getInst] getMaster] getName]
       set kind [cell_kind $master]
       set cap [load_cap $master [[$iterm getMTerm] getName]]
-      if {$kind eq "macro"} {
-        # Macro pins are not in the cell Liberty lookup above: take the rest of the pin load
-        set cap 0.0
-        catch {set cap [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] capacitance]}
-      }
       switch -- $kind {
         register { dict set loads register [expr {[dict get $loads register] + $cap}] }
         latch { dict set loads latch [expr {[dict get $loads latch] + $cap}] }
