@@ -33,7 +33,7 @@ IDLE_LIMIT_PCT := 15
 
 export POPPY SIM_THREADS SIM_MODELS
 
-.PHONY: sim-netlist-bank sim-netlist-bank-run sim-netlist-top sim-netlist-top-run scan-shift four-state idle-ratio
+.PHONY: sim-netlist-bank sim-netlist-bank-run sim-netlist-top sim-netlist-top-run scan-shift four-state idle-ratio power-study
 
 # Write the netlist and chain record of each level from a copy of its newest layout
 sim-netlist-bank:
@@ -89,3 +89,37 @@ idle-ratio: sim-netlist-bank sim-netlist-top
 	  TOP_LIBS="$(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(SIM_BANK_TYP_LIB)" \
 	  BANK_SDC=constraints/rsp_bank.sdc TOP_SDC=constraints/rsp_top.func.sdc \
 	  tools/sim/idle_ratio.sh
+
+# Break each level's power down by cell from the windows that idle-ratio dumped.
+# Bank 0 stands for all four, since the banks differ by under 0.2%.
+POWER_STUDY_DIR = $(SIM_DIR)/power_study
+POWER_STUDY_BANK_LIBS = $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+POWER_STUDY_TOP_LIBS = $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(SIM_BANK_TYP_LIB)
+
+power-study:
+	@for file in $(SIM_DIR)/idle_ratio/load.vcd $(SIM_DIR)/idle_ratio/idle.vcd \
+	  $(addprefix $(SIM_DIR)/rsp_bank/,layout.def layout.spef) $(addprefix $(SIM_DIR)/rsp_top/,layout.def layout.spef); do \
+	  test -s $$file || { echo "power-study: $$file is missing, run make idle-ratio first"; exit 1; }; \
+	done
+	mkdir -p $(POWER_STUDY_DIR)/rsp_bank $(POWER_STUDY_DIR)/rsp_top
+	POWER_LEVEL=rsp_bank POWER_SCOPE='$(IDLE_BENCH_TOP)/dut/g_bank[0].u_bank' POWER_LEFS="$(SIM_BANK_LEFS)" \
+	  POWER_LIBS="$(POWER_STUDY_BANK_LIBS)" POWER_SDC=constraints/rsp_bank.sdc \
+	  POWER_DEF=$(SIM_DIR)/rsp_bank/layout.def POWER_SPEF=$(SIM_DIR)/rsp_bank/layout.spef \
+	  POWER_LOAD_VCD=$(SIM_DIR)/idle_ratio/load.vcd POWER_IDLE_VCD=$(SIM_DIR)/idle_ratio/idle.vcd \
+	  POWER_OUT=$(POWER_STUDY_DIR)/rsp_bank/cells.csv POWER_NETS_OUT=$(POWER_STUDY_DIR)/rsp_bank/nets.csv \
+	  timeout 1800 $(OPENROAD) -threads $(SIM_THREADS) -no_init -no_splash -exit scripts/power_study.tcl \
+	  > $(POWER_STUDY_DIR)/rsp_bank/power_study.log 2>&1 || { tail -5 $(POWER_STUDY_DIR)/rsp_bank/power_study.log; exit 1; }
+	grep '^power-study:' $(POWER_STUDY_DIR)/rsp_bank/power_study.log
+	POWER_LEVEL=rsp_top POWER_SCOPE=$(IDLE_BENCH_TOP)/dut POWER_LEFS="$(SIM_TOP_LEFS)" \
+	  POWER_LIBS="$(POWER_STUDY_TOP_LIBS)" POWER_SDC=constraints/rsp_top.func.sdc \
+	  POWER_DEF=$(SIM_DIR)/rsp_top/layout.def POWER_SPEF=$(SIM_DIR)/rsp_top/layout.spef \
+	  POWER_LOAD_VCD=$(SIM_DIR)/idle_ratio/load.vcd POWER_IDLE_VCD=$(SIM_DIR)/idle_ratio/idle.vcd \
+	  POWER_OUT=$(POWER_STUDY_DIR)/rsp_top/cells.csv POWER_NETS_OUT=$(POWER_STUDY_DIR)/rsp_top/nets.csv \
+	  timeout 1800 $(OPENROAD) -threads $(SIM_THREADS) -no_init -no_splash -exit scripts/power_study.tcl \
+	  > $(POWER_STUDY_DIR)/rsp_top/power_study.log 2>&1 || { tail -5 $(POWER_STUDY_DIR)/rsp_top/power_study.log; exit 1; }
+	grep '^power-study:' $(POWER_STUDY_DIR)/rsp_top/power_study.log
+	python3 scripts/power_study.py --level rsp_bank $(POWER_STUDY_DIR)/rsp_bank/cells.csv $(POWER_STUDY_DIR)/rsp_bank/nets.csv \
+	  > $(POWER_STUDY_DIR)/rsp_bank/tables.rst
+	python3 scripts/power_study.py --level rsp_top $(POWER_STUDY_DIR)/rsp_top/cells.csv $(POWER_STUDY_DIR)/rsp_top/nets.csv \
+	  > $(POWER_STUDY_DIR)/rsp_top/tables.rst
+	@echo "power-study: tables in $(POWER_STUDY_DIR)/rsp_bank/tables.rst and $(POWER_STUDY_DIR)/rsp_top/tables.rst"
