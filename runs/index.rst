@@ -617,3 +617,14 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 383,016 bank, 491,378 top
+   * - R73
+     - rsp_bank, rsp_top 1.2
+     - 09fac9f
+     - power study on R71's layouts (``make power-study``): 31.7727 mW bank,
+       21.3848 mW top under load
+     -
+     -
+     -
+     -
+     -
+     -
