@@ -36,7 +36,7 @@ ITEMS = {
     "rsp_top": [
         (4, "ring node read value", "ring node", r"^u_ring_node\.read_value$", 1),
         (5, "ingress storage, a gate per entry", "ingress", r"^u_ingress\.u_write\.storage$", 8),
-        (6, "ingress tag, upper 27 bits", "ingress", r"^u_ingress\.u_write\.tag$", 1),
+        (6, "ingress tag, upper 27 bits", "ingress", r"^u_ingress\.u_write\.tag\[([4-9]|[12]\d|30)\]", 1),
         (7, "overflow counters", "ingress", r"^u_ingress\.u_write\.overflow_(count|gray)$", 1),
         (8, "prf_rdata on clk_fab", "profile control and writer", r"^u_profile\.prf_rdata$", 1),
         (9, "command unit slot and result registers", "command unit",
@@ -355,13 +355,15 @@ def wire_tables(level, nets, parts):
 
 def item_tables(level, cells):
     gates = {window: [cell for cell in cells[window] if cell["kind"] == "gate"] for window in WINDOWS}
-    gate_cost = {window: (sum(cell["internal_w"] + cell["switching_w"] for cell in gates[window])
+    gate_cost = {window: (sum(cell["internal_w"] for cell in gates[window])
                           / len(gates[window]) if gates[window] else 0.0) for window in WINDOWS}
     rows = []
     for number_, label, unit, pattern, gate_count in ITEMS[level]:
         saving = {}
         for window in WINDOWS:
-            members = [cell for cell in cells[window] if cell["kind"] in SEQUENTIAL and re.match(pattern, cell["base"])]
+            # Match the bit range where the pattern names one, else the register
+            members = [cell for cell in cells[window] if cell["kind"] in SEQUENTIAL
+                       and re.match(pattern, cell["base"] if pattern.endswith("$") else cell["name"].replace("\\", ""))]
             if not members:
                 fail(f"{level} item {number_}: no register matches {pattern}")
             names = {cell["name"] for cell in members}
@@ -377,8 +379,11 @@ def item_tables(level, cells):
                       and cell["load_tree_pf"] + cell["load_gate_pf"] + cell["load_macro_pf"] == 0]
             leaf = sum(cell["internal_w"] + cell["switching_w"] for cell in leaves)
             ratio = max(edge_ratio(cell) or 0.0 for cell in members)
+
+            # Charge the new gates only where their clock runs
+            clocked = any(cell["clock_density"] > 0 for cell in members)
             saving[window] = (len(members), len(leaves), pins, leaf, ratio,
-                              (pins + leaf) * (1.0 - ratio) - gate_count * gate_cost[window])
+                              (pins + leaf) * (1.0 - ratio) - clocked * gate_count * gate_cost[window])
         count, leaf_count, *_ = saving["load"]
         rows.append([str(number_), label, unit, f"{count} registers, {leaf_count} leaf buffers"]
                     + [f"{mw(saving[w][2])} + {mw(saving[w][3])}, open {saving[w][4]:.2f}: {mw(saving[w][5])}"
