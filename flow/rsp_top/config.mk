@@ -86,7 +86,8 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_place.tcl
 # Estimates take each corner's layer and wire RC, fitted to the extraction of release 1.0's
 # routed top. Extraction in the flow uses the kit's rules with the capacitance of sign-off's
 # RC corners, maximum at slow and minimum at fast, and the technology's cut resistance.
-export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/set_rc.tcl
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/parasitics/set_rc.tcl
+export LAYER_RC_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 export RC_SCALE_SLOW = 1.12
 export RC_SCALE_FAST = 0.88
 # Output capacitance limits are cut to the Liberty value over these scales: before global

@@ -6,7 +6,7 @@ foreach file $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(STAGE_DB)
 set ::clock_tree_built 1
-read_sdc $::env(TOP_FUNC_SDC)
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Estimate with one ohm and one picofarad a micron

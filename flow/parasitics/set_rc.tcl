@@ -2,7 +2,7 @@
 
 # Apply each corner's fitted values to the session's corner of that name
 # A session that loads one corner alone names it in STAGE_CORNER.
-source [file join [file dirname [info script]] layer_rc.tcl]
+source $::env(LAYER_RC_FILE)
 set rc_corners [lmap rc_scene [sta::corners] { $rc_scene name }]
 dict for {rc_corner rc_commands} $rc_values {
   if {$rc_corner in $rc_corners} {
