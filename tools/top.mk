@@ -17,8 +17,8 @@ TOP_SDC := constraints/rsp_top.func.sdc constraints/rsp_top.shift.sdc
 TOP_BANK_VIEWS := $(BANK_ABSTRACT_DIR)/rsp_bank.lef $(BANK_ABSTRACT_DIR)/rsp_bank_slow.lib $(BANK_ABSTRACT_DIR)/rsp_bank_fast.lib
 TOP_BANK_LIBS = $(wildcard $(BANK_ABSTRACT_DIR)/rsp_bank_slow.lib $(BANK_ABSTRACT_DIR)/rsp_bank_fast.lib)
 TOP_PLACE_SCRIPTS := outline scan_replace tracks macro_place tapcell pdn pins scan_stitch repair_place report_place stage_def picture \
-  set_rc layer_rc
-TOP_FLOW_SCRIPTS := $(patsubst %,flow/rsp_top/%.tcl,$(TOP_PLACE_SCRIPTS)) $(sort $(wildcard flow/scan/*))
+  layer_rc
+TOP_FLOW_SCRIPTS := $(patsubst %,flow/rsp_top/%.tcl,$(TOP_PLACE_SCRIPTS)) flow/parasitics/set_rc.tcl $(sort $(wildcard flow/scan/*))
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(shell command -v laypnr)
@@ -78,7 +78,7 @@ fit-rc:
 	test -f "$(FIT_RESULTS)/6_final.odb" && test -f "$(FIT_RESULTS)/6_final.def"
 	mkdir -p $(FIT_DIR)
 	$(TOP_ENV); STAGE_DB=$(FIT_RESULTS)/6_final.odb LENGTH_SPEF=$(FIT_DIR)/lengths.spef CLOCK_NETS=$(FIT_DIR)/clock_nets.txt \
-	  $(TOP_PNR) flow/rsp_top/estimate_lengths.tcl > $(FIT_DIR)/lengths.log 2>&1
+	  $(TOP_PNR) flow/parasitics/estimate_lengths.tcl > $(FIT_DIR)/lengths.log 2>&1
 	EXTRACT_LEFS="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(BANK_ABSTRACT_DIR)/rsp_bank.lef" DEF=$(FIT_RESULTS)/6_final.def \
 	  SPEF=$(FIT_DIR)/nominal.spef openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/rsp_top/extract.tcl > $(FIT_DIR)/extract.log 2>&1
 	$(TOP_ENV); for corner in slow fast; do \
@@ -86,7 +86,7 @@ fit-rc:
 	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(FIT_DIR)/nominal.spef > $(FIT_DIR)/$$corner.spef; \
 	  grep -q "^\*C_UNIT $$scale PF$$" $(FIT_DIR)/$$corner.spef; \
 	done
-	python3 flow/rsp_top/fit_rc.py --def $(FIT_RESULTS)/6_final.def --estimate $(FIT_DIR)/lengths.spef \
+	python3 flow/parasitics/fit_rc.py --def $(FIT_RESULTS)/6_final.def --estimate $(FIT_DIR)/lengths.spef \
 	  --clock-nets $(FIT_DIR)/clock_nets.txt --corner slow=$(FIT_DIR)/slow.spef --corner fast=$(FIT_DIR)/fast.spef \
 	  --tcl flow/rsp_top/layer_rc.tcl --report $(FIT_DIR)/fit.txt --source "$(FIT_SOURCE)"
 
@@ -109,15 +109,15 @@ TOP_GDS_EMPTY = $(if $(TOP_BANK_GDS),,GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x
 
 # Each corner's extraction rules: the kit's, with sign-off's corner capacitance
 rules-top:
-	$(call content_stage,rules-top,$(TOP_DIR)/rules.sha256,$(KIT_RULES) flow/rsp_top/corner_rules.py flow/rsp_top/config.mk,,$(TOP_DIR)/rules/slow.rules $(TOP_DIR)/rules/fast.rules)
+	$(call content_stage,rules-top,$(TOP_DIR)/rules.sha256,$(KIT_RULES) flow/parasitics/corner_rules.py flow/rsp_top/config.mk,,$(TOP_DIR)/rules/slow.rules $(TOP_DIR)/rules/fast.rules)
 
 rules-top-run:
 	mkdir -p $(TOP_DIR)/rules
-	$(TOP_ENV); python3 flow/rsp_top/corner_rules.py $(KIT_RULES) $$RC_SCALE_SLOW $(TOP_DIR)/rules/slow.rules
-	$(TOP_ENV); python3 flow/rsp_top/corner_rules.py $(KIT_RULES) $$RC_SCALE_FAST $(TOP_DIR)/rules/fast.rules
+	$(TOP_ENV); python3 flow/parasitics/corner_rules.py $(KIT_RULES) $$RC_SCALE_SLOW $(TOP_DIR)/rules/slow.rules
+	$(TOP_ENV); python3 flow/parasitics/corner_rules.py $(KIT_RULES) $$RC_SCALE_FAST $(TOP_DIR)/rules/fast.rules
 
 cts-top: place-top rules-top
-	$(call content_stage,cts-top,$(TOP_DIR)/cts.sha256,$(TOP_DIR)/place.sha256 $(TOP_DIR)/rules.sha256 $(TOP_SDC) flow/rsp_top/config.mk tools/top.mk flow/rsp_top/cts_repair.tcl flow/rsp_top/clock_balance.tcl tools/timing_extraction.tcl flow/rsp_top/set_rc.tcl flow/rsp_top/layer_rc.tcl flow/rsp_top/report_stage.tcl flow/rsp_top/shift_load.tcl flow/rsp_top/shift_hold.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/4_cts.odb)
+	$(call content_stage,cts-top,$(TOP_DIR)/cts.sha256,$(TOP_DIR)/place.sha256 $(TOP_DIR)/rules.sha256 $(TOP_SDC) flow/rsp_top/config.mk tools/top.mk flow/rsp_top/cts_repair.tcl flow/rsp_top/clock_balance.tcl tools/timing_extraction.tcl flow/parasitics/set_rc.tcl flow/rsp_top/layer_rc.tcl flow/rsp_top/report_stage.tcl flow/rsp_top/shift_load.tcl flow/rsp_top/shift_hold.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/4_cts.odb)
 
 cts-top-run:
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
