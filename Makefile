@@ -31,7 +31,7 @@ endef
 
 .PHONY: help ci signoff
 help:
-	@echo "Targets: ci signoff synth-bank count-bank place-bank ci-bank equiv-bank check-floorplan-bank abstract-bank early-bank synth-top place-top final-top early-top rules-top fit-rc"
+	@echo "Targets: ci signoff synth-bank count-bank place-bank ci-bank equiv-bank check-floorplan-bank abstract-bank early-bank rules-bank fit-rc-bank synth-top place-top final-top early-top rules-top fit-rc"
 	@echo "ECO targets: eco-source eco-final signoff-eco eco-checks eco-views, with ECO_FLOW_RTL_PATCH, ECO_FLOW_REGISTERS and ECO_FLOW_SIGNOFF (tools/README.rst)"
 
 # Checks that run on every landing

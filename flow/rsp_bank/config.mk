@@ -24,6 +24,14 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 export SKIP_REPORT_METRICS = 1
 
+# Estimates take each corner's layer and wire RC, fitted to the extraction of release 1.2's
+# routed bank. Extraction uses the kit's rules with sign-off's corner capacitance, maximum
+# at slow and minimum at fast, and the technology's cut resistance.
+export LAYER_PARASITICS_FILE = $(REPOSITORY_DIR)/flow/parasitics/set_rc.tcl
+export LAYER_RC_FILE = $(BANK_FLOW_DIR)/layer_rc.tcl
+export RC_SCALE_SLOW = 1.12
+export RC_SCALE_FAST = 0.88
+
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(BANK_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(BANK_FLOW_DIR)/scan_swap.tcl
@@ -58,11 +66,12 @@ export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 # Clock tree
 # Leaves of eight at most keep to the library's fanout limit of 8.
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
-export PRE_CTS_TCL = $(REPOSITORY_DIR)/tools/bank_estimates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_FLOW_DIR)/cts_repair.tcl
 export BANK_SDC_FILE = $(SDC_FILE)
-export SETUP_SLACK_MARGIN = 0.05
+# The placement estimate reads near-critical data paths at most this much shorter than
+# sign-off, in 99 of 100 cases (doc/plan.rst, Parasitics).
+export SETUP_SLACK_MARGIN = 0.13
 # Hold into the SRAMs' address and data pins needs 0.1 ns in hand at sign-off.
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -1,6 +1,5 @@
 # Global routing layers and their shares
 
-source $::env(REPOSITORY_DIR)/tools/bank_estimates.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Keep most of Metal2 and half of Metal3 free for pin access, which the

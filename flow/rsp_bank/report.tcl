@@ -5,7 +5,7 @@ read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_db $::env(ODB)
 read_sdc $::env(REPOSITORY_DIR)/constraints/rsp_bank.sdc
-source $platform/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # Slack and worst paths
