@@ -47,7 +47,8 @@ if {[info exists ::env(CORR_ESTIMATE)]} {
 
 # Write the clock pin arrivals of registers and macros
 set out [open $::env(CORR_OUT).arrivals.tsv w]
-foreach clock {clk_core clk_fab} {
+set dump_clocks [expr {[info exists ::env(CORR_CLOCKS)] ? $::env(CORR_CLOCKS) : "clk_core clk_fab"}]
+foreach clock $dump_clocks {
   foreach pin [all_registers -clock $clock -clock_pins] {
     puts $out [join [list $clock [get_full_name $pin] \
       [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]] \t]
@@ -57,7 +58,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set name [[$iterm getMTerm] getName]
-    if {![regexp {^(clk_core|clk_fab|A_CLK|B_CLK|CLK)$} $name]} continue
+    if {![regexp {^(clk_core|clk_fab|clk_ring|A_CLK|B_CLK|CLK)$} $name]} continue
     set pin [sta::find_pin "[$inst getName]/$name"]
     if {$pin eq "NULL" || $pin eq ""} continue
     set clocks [get_property $pin clocks]
@@ -76,4 +77,16 @@ foreach kind {max min} {
     [get_full_name [get_property $path endpoint]]] \t]
 }
 close $out
+
+# Write the worst path of each near-critical endpoint: slack, launch and data arrival
+if {[info exists ::env(CORR_PATHS)]} {
+  set out [open $::env(CORR_OUT).paths.tsv w]
+  foreach path [find_timing_paths -path_delay max -group_path_count $::env(CORR_PATHS) -endpoint_path_count 1 -sort_by_slack] {
+    set points [get_property $path points]
+    puts $out [join [list [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+      [get_property [lindex $points 0] arrival] [get_property [lindex $points end] arrival] \
+      [get_full_name [get_property $path startpoint]]] \t]
+  }
+  close $out
+}
 puts "correlation: wrote $::env(CORR_OUT)"

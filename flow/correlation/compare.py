@@ -31,6 +31,8 @@ def pin_class(clock, pin):
         return "bank pins"
     if ".u_macro/" in pin:
         return "SRAM pins"
+    if clock == "clk_ring":
+        return "clk_ring registers"
     return "clk_core registers"
 
 
@@ -64,7 +66,7 @@ def main():
     worst_all = 0.0
     worst_share = 0.0
     print(f"{'class':20} {'pins':>6} {'ref mean':>9} {'mean diff':>10} {'worst diff':>11}  worst pin")
-    for name in ["clk_core registers", "SRAM pins", "bank pins", "clk_fab"]:
+    for name in ["clk_core registers", "SRAM pins", "bank pins", "clk_fab", "clk_ring registers"]:
         rows = classes.get(name)
         if not rows:
             continue
