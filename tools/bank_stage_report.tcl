@@ -4,43 +4,36 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set mode $::env(SIGNOFF_MODE)
 
-# Load both corners
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $sram_dir/lib/${sram}_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
+# Load one corner, as sign-off does
+set corner $::env(STAGE_CORNER)
+read_liberty $platform/lib/[dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner].lib
+read_liberty $sram_dir/lib/${sram}_[dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner].lib
 read_db $::env(ODB)
 
 # Read the constraints as sign-off does, once the tree is built
 set ::clock_tree_built 1
-puts "report: $::env(STAGE), mode $mode"
+puts "report: $::env(STAGE), mode $mode, corner $corner"
 read_sdc $::env(REPOSITORY_DIR)/constraints/rsp_bank.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 if {$::env(PARASITICS) eq "extraction"} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(BANK_RULES_DIR)/$corner.rules
   report_parasitic_annotation
 } else {
-  set_extraction_rules_file $platform/rcx_patterns.rules
   estimate_parasitics -$::env(PARASITICS)
 }
 
-# Report slack at each corner
-foreach corner {slow fast} {
-  puts [format "setup %s %s: wns %.3f tns %.3f" $mode $corner \
-    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]]
-  puts [format "hold %s %s: wns %.3f tns %.3f" $mode $corner \
-    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-}
-report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 3
-report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 3
-report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3
-report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 3
+# Report slack
+puts [format "setup %s %s: wns %.3f tns %.3f" $mode $corner [worst_slack -max] [total_negative_slack -max]]
+puts [format "hold %s %s: wns %.3f tns %.3f" $mode $corner [worst_slack -min] [total_negative_slack -min]]
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+report_checks -path_delay max -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -fields {fanout cap slew} -digits 3
 
 # Report insertion and spread at the registers and SRAM clock pins
-proc ::bank_arrival {pin clock corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+proc ::bank_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
   set at [string first "($clock ^) r " $text]
   if {$at < 0} {
     return ""
@@ -49,29 +42,27 @@ proc ::bank_arrival {pin clock corner} {
   return $late
 }
 foreach clock {clk_core clk_ring} {
-  foreach corner {slow fast} {
-    set low 1e9
-    set high -1e9
-    set sram_low 1e9
-    set sram_high -1e9
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      set arrival [bank_arrival $pin $clock $corner]
-      if {$arrival ne ""} {
-        set low [expr {min($low, $arrival)}]
-        set high [expr {max($high, $arrival)}]
-      }
+  set low 1e9
+  set high -1e9
+  set sram_low 1e9
+  set sram_high -1e9
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [bank_arrival $pin $clock]
+    if {$arrival ne ""} {
+      set low [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
     }
-    foreach pin [get_pins -quiet u_fold.g_sram*/*_CLK] {
-      set arrival [bank_arrival $pin $clock $corner]
-      if {$arrival ne ""} {
-        set sram_low [expr {min($sram_low, $arrival)}]
-        set sram_high [expr {max($sram_high, $arrival)}]
-      }
+  }
+  foreach pin [get_pins -quiet u_fold.g_sram*/*_CLK] {
+    set arrival [bank_arrival $pin $clock]
+    if {$arrival ne ""} {
+      set sram_low [expr {min($sram_low, $arrival)}]
+      set sram_high [expr {max($sram_high, $arrival)}]
     }
-    puts [format "tree %s %s: registers %.3f to %.3f ns, spread %.3f" $clock $corner $low $high [expr {$high - $low}]]
-    if {$sram_high > -1e9} {
-      puts [format "tree %s %s: SRAM clock pins %.3f to %.3f ns" $clock $corner $sram_low $sram_high]
-    }
+  }
+  puts [format "tree %s %s: registers %.3f to %.3f ns, spread %.3f" $clock $corner $low $high [expr {$high - $low}]]
+  if {$sram_high > -1e9} {
+    puts [format "tree %s %s: SRAM clock pins %.3f to %.3f ns" $clock $corner $sram_low $sram_high]
   }
 }
 report_clock_skew -digits 3

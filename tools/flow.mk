@@ -32,11 +32,20 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Run laypnr on a layout script, with its inputs in the environment
 bank_laypnr = $(LAYPNR) -threads $(THREADS) -exit -no_init $(1) > $(2) 2>&1
 
-export BANK_RESULTS
+# Load the flow's variables, from its own dump, into the recipe's shell
+BANK_VARS := $(BANK_WORK)/objects/ihp-sg13g2/rsp_bank/base/vars.sh
+BANK_ENV = $(BANK_ORFS) vars > /dev/null; set -a; source <(grep -E '^export [A-Za-z_][A-Za-z0-9_]*="[^"]*"$$' $(BANK_VARS)); set +a
+
+# Extraction rules of each corner and the estimates' RC
+KIT_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+BANK_RULES_DIR := $(abspath $(BANK_DIR))/rules
+BANK_RC := flow/parasitics/set_rc.tcl flow/rsp_bank/layer_rc.tcl
+
+export BANK_RESULTS BANK_RULES_DIR
 export REPOSITORY_DIR := $(CURDIR)
 
 .PHONY: synth-bank synth-bank-run count-bank floorplan-bank floorplan-bank-run \
-  place-global-bank place-global-bank-run place-bank place-detail-bank-run ci-bank \
+  place-global-bank place-global-bank-run place-bank place-detail-bank-run ci-bank rules-bank rules-bank-run fit-rc-bank \
   check-bank equiv-bank abstract-bank abstract-bank-run early-bank cts-bank cts-bank-run \
   route-global-bank route-global-bank-run route-bank route-bank-run final-bank final-bank-run \
   signoff-bank
@@ -64,7 +73,7 @@ count-bank: synth-bank
 floorplan-bank: synth-bank
 	$(call content_stage,floorplan-bank,$(BANK_DIR)/floorplan.hash,$(SYNTH_DIR)/rsp_bank.hash $(BANK_NETLIST) $(BANK_SDC) $(BANK_CONFIG) tools/flow.mk \
 	  flow/rsp_bank/floorplan.tcl flow/rsp_bank/scan_swap.tcl flow/scan/swap.tcl flow/rsp_bank/macros.tcl \
-	  flow/rsp_bank/tapcell.tcl flow/rsp_bank/pdn.tcl flow/rsp_bank/tracks.tcl,$(call config_section,Floorplan),$(BANK_RESULTS)/2_floorplan.odb $(BANK_DIR)/2_floorplan.def)
+	  flow/rsp_bank/tapcell.tcl flow/rsp_bank/pdn.tcl flow/rsp_bank/tracks.tcl $(BANK_RC),$(call config_section,Floorplan),$(BANK_RESULTS)/2_floorplan.odb $(BANK_DIR)/2_floorplan.def)
 
 floorplan-bank-run:
 	rm -rf $(BANK_WORK) $(BANK_DIR)/*.def $(BANK_DIR)/place_global.hash $(BANK_DIR)/place_detail.hash
@@ -96,7 +105,7 @@ place-detail-bank-run:
 	ODB=$(BANK_RESULTS)/3_place.odb DEF=$(abspath $(BANK_DIR))/3_place.def \
 	  $(call bank_laypnr,flow/rsp_bank/write_def.tcl,$(BANK_DIR)/3_place_def.log)
 	cp $(BANK_DIR)/3_place.def $(BANK_DIR)/rsp_bank_placed.def
-	ODB=$(BANK_RESULTS)/3_place.odb SIGNOFF_MODE=func \
+	$(BANK_ENV); ODB=$(BANK_RESULTS)/3_place.odb SIGNOFF_MODE=func STAGE_CORNER=slow \
 	  $(call bank_laypnr,flow/rsp_bank/report.tcl,$(BANK_DIR)/3_place_timing.log)
 	grep -E '^(worst|tns|utilization|cells)' $(BANK_DIR)/3_place_timing.log
 	mkdir -p runs
@@ -133,17 +142,18 @@ equiv-bank: place-global-bank
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml 2>&1 | tee $(EQ_DIR)/eqcheck.log
 	echo "equiv-bank: passed"
 
-# Timing, tree and area of a stage in both modes: $(call bank_report,ODB,STAGE,PARASITICS)
-bank_report = for mode in func shift; do \
-	  ODB=$(1) STAGE=$(2) PARASITICS=$(3) SIGNOFF_MODE=$$mode \
-	    $(call bank_laypnr,tools/bank_stage_report.tcl,$(BANK_DIR)/$(2)_$$mode.log); \
-	  grep -E '^(setup|hold|tree|cells|utilization)' $(BANK_DIR)/$(2)_$$mode.log; \
-	done
+# Timing, tree and area of a stage in both modes, each corner in a session of its own:
+# $(call bank_report,ODB,STAGE,PARASITICS)
+bank_report = $(BANK_ENV); for mode in func shift; do for corner in slow fast; do \
+	  ODB=$(1) STAGE=$(2) PARASITICS=$(3) SIGNOFF_MODE=$$mode STAGE_CORNER=$$corner \
+	    $(call bank_laypnr,tools/bank_stage_report.tcl,$(BANK_DIR)/$(2)_$${mode}_$$corner.log); \
+	  grep -E '^(setup|hold|tree|cells|utilization)' $(BANK_DIR)/$(2)_$${mode}_$$corner.log; \
+	done; done
 
 # Clock tree, then setup and hold repair at both corners
 cts-bank: place-bank
 	$(call content_stage,cts-bank,$(BANK_DIR)/cts.hash,$(BANK_DIR)/place_detail.hash $(BANK_SDC) tools/flow.mk \
-	  flow/rsp_bank/cts_repair.tcl tools/bank_estimates.tcl tools/bank_stage_report.tcl,$(call config_section,Clock tree),$(BANK_RESULTS)/4_cts.odb $(BANK_DIR)/4_cts.def)
+	  flow/rsp_bank/cts_repair.tcl tools/bank_stage_report.tcl,$(call config_section,Clock tree),$(BANK_RESULTS)/4_cts.odb $(BANK_DIR)/4_cts.def)
 
 cts-bank-run:
 	rm -f $(BANK_DIR)/route_global.hash $(BANK_DIR)/route.hash $(BANK_DIR)/final.hash $(BANK_DIR)/abstract.hash
@@ -155,7 +165,7 @@ cts-bank-run:
 # Global route with repair and antenna diodes; its congestion report stays in the flow's reports
 route-global-bank: cts-bank
 	$(call content_stage,route-global-bank,$(BANK_DIR)/route_global.hash,$(BANK_DIR)/cts.hash tools/flow.mk \
-	  flow/rsp_bank/global_route.tcl tools/bank_estimates.tcl,$(call config_section,Routing),$(BANK_RESULTS)/5_1_grt.odb $(BANK_DIR)/5_1_grt.def)
+	  flow/rsp_bank/global_route.tcl,$(call config_section,Routing),$(BANK_RESULTS)/5_1_grt.odb $(BANK_DIR)/5_1_grt.def)
 
 route-global-bank-run:
 	rm -f $(BANK_DIR)/route.hash $(BANK_DIR)/final.hash $(BANK_DIR)/abstract.hash
@@ -179,8 +189,8 @@ route-bank-run:
 	grep -E 'DRT-0199|[Nn]umber of violations|antenna' $(BANK_LOGS)/5_2_route.log | tail -8
 
 # Final database, DEF, netlist and GDS, timing on extracted wires, picture
-final-bank: route-bank
-	$(call content_stage,final-bank,$(BANK_DIR)/final.hash,$(BANK_DIR)/route.hash tools/flow.mk \
+final-bank: route-bank rules-bank
+	$(call content_stage,final-bank,$(BANK_DIR)/final.hash,$(BANK_DIR)/route.hash $(BANK_DIR)/rules.hash tools/flow.mk \
 	  flow/rsp_bank/image.tcl tools/bank_stage_report.tcl,,$(addprefix $(BANK_DIR)/,final.def final.gds final.v))
 
 final-bank-run:
@@ -212,8 +222,11 @@ abstract-bank-run:
 	DEF=$(abspath $(BANK_DIR))/final.def SPEF=$(abspath $(BANK_DIR))/abstract.new/rsp_bank_typ.spef \
 	  $(OPENROAD) -threads $(THREADS) -exit -no_init flow/rsp_bank/extract.tcl > $(BANK_DIR)/abstract.new/extract.log 2>&1
 	grep -q '^\*C_UNIT 1 PF$$' $(BANK_DIR)/abstract.new/rsp_bank_typ.spef
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(BANK_DIR)/abstract.new/rsp_bank_typ.spef > $(BANK_DIR)/abstract.new/rsp_bank_slow.spef
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(BANK_DIR)/abstract.new/rsp_bank_typ.spef > $(BANK_DIR)/abstract.new/rsp_bank_fast.spef
+	$(BANK_ENV); for corner in slow fast; do \
+	  scale=$$(eval echo \$$RC_SCALE_$${corner^^}); \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(BANK_DIR)/abstract.new/rsp_bank_typ.spef > $(BANK_DIR)/abstract.new/rsp_bank_$$corner.spef; \
+	  grep -q "^\*C_UNIT $$scale PF$$" $(BANK_DIR)/abstract.new/rsp_bank_$$corner.spef; \
+	done
 	for corner in slow typ fast; do \
 	  ODB=$(BANK_RESULTS)/6_final.odb ABSTRACT_DIR=$(abspath $(BANK_DIR))/abstract.new CORNER=$$corner SIGNOFF_MODE=func \
 	    $(call bank_laypnr,flow/rsp_bank/abstract_lib.tcl,$(BANK_DIR)/abstract.new/$$corner.log); \
@@ -232,11 +245,37 @@ early-bank: place-global-bank
 	$(SIGNOFF) run signoff/rsp_bank.toml --early $(BANK_DIR)/3_3_place_gp.def
 
 # Floorplan and scan targets of the globally placed bank
-BANK_VARS := $(BANK_WORK)/objects/ihp-sg13g2/rsp_bank/base/vars.sh
-
 .PHONY: check-floorplan-bank
 check-floorplan-bank: place-global-bank
-	$(BANK_ORFS) vars > /dev/null
-	set -a; source <(grep -E '^export [A-Za-z_][A-Za-z0-9_]*="[^"]*"$$' $(BANK_VARS)); set +a; \
-	  PLACED_DEF=$(abspath $(BANK_DIR))/3_3_place_gp.def \
+	$(BANK_ENV); PLACED_DEF=$(abspath $(BANK_DIR))/3_3_place_gp.def \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Each corner's extraction rules: the kit's, with sign-off's corner capacitance
+rules-bank:
+	$(call content_stage,rules-bank,$(BANK_DIR)/rules.hash,$(KIT_RULES) flow/parasitics/corner_rules.py $(BANK_CONFIG),,$(BANK_RULES_DIR)/slow.rules $(BANK_RULES_DIR)/fast.rules)
+
+rules-bank-run:
+	mkdir -p $(BANK_RULES_DIR)
+	$(BANK_ENV); python3 flow/parasitics/corner_rules.py $(KIT_RULES) $$RC_SCALE_SLOW $(BANK_RULES_DIR)/slow.rules
+	$(BANK_ENV); python3 flow/parasitics/corner_rules.py $(KIT_RULES) $$RC_SCALE_FAST $(BANK_RULES_DIR)/fast.rules
+
+# Fit the estimates' layer and wire RC to a routed bank
+# FIT_RESULTS names the flow's results folder of the routed release, which holds 6_final.odb
+# and 6_final.def, and FIT_SOURCE says what it is. The layout is extracted at nominal with
+# the kit's rules, and each corner's capacitance scaled as sign-off scales it.
+BANK_FIT_DIR := $(abspath $(BANK_DIR))/fit
+fit-rc-bank:
+	test -f "$(FIT_RESULTS)/6_final.odb" && test -f "$(FIT_RESULTS)/6_final.def"
+	mkdir -p $(BANK_FIT_DIR)
+	$(BANK_ENV); STAGE_DB=$(FIT_RESULTS)/6_final.odb LENGTH_SPEF=$(BANK_FIT_DIR)/lengths.spef CLOCK_NETS=$(BANK_FIT_DIR)/clock_nets.txt \
+	  $(call bank_laypnr,flow/parasitics/estimate_lengths.tcl,$(BANK_FIT_DIR)/lengths.log)
+	DEF=$(FIT_RESULTS)/6_final.def SPEF=$(BANK_FIT_DIR)/nominal.spef \
+	  $(OPENROAD) -threads $(THREADS) -exit -no_init flow/rsp_bank/extract.tcl > $(BANK_FIT_DIR)/extract.log 2>&1
+	$(BANK_ENV); for corner in slow fast; do \
+	  scale=$$(eval echo \$$RC_SCALE_$${corner^^}); \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(BANK_FIT_DIR)/nominal.spef > $(BANK_FIT_DIR)/$$corner.spef; \
+	  grep -q "^\*C_UNIT $$scale PF$$" $(BANK_FIT_DIR)/$$corner.spef; \
+	done
+	python3 flow/parasitics/fit_rc.py --def $(FIT_RESULTS)/6_final.def --estimate $(BANK_FIT_DIR)/lengths.spef \
+	  --clock-nets $(BANK_FIT_DIR)/clock_nets.txt --corner slow=$(BANK_FIT_DIR)/slow.spef --corner fast=$(BANK_FIT_DIR)/fast.spef \
+	  --tcl flow/rsp_bank/layer_rc.tcl --report $(BANK_FIT_DIR)/fit.txt --source "$(FIT_SOURCE)" --command "make fit-rc-bank"

@@ -10,7 +10,6 @@ BANK_ABSTRACT_DIR ?= $(CURDIR)/$(BUILD)/rsp_bank/abstract
 export BANK_ABSTRACT_DIR
 CORNER_RULES_DIR = $(CURDIR)/$(TOP_DIR)/rules
 export CORNER_RULES_DIR
-KIT_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 TOP_RTL := $(sort $(wildcard rtl/*.sv))
 TOP_SDC := constraints/rsp_top.func.sdc constraints/rsp_top.shift.sdc
