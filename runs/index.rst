@@ -628,3 +628,13 @@ corner with the functional constraints; hold is at the fast corner.
      -
      -
      -
+   * - R74
+     - rsp_bank
+     - e680206
+     - routed, sign-off slack only; flow against sign-off parasitics
+     - +0.615
+     - 0
+     - +0.068
+     - not read
+     - 0
+     - 385,954
