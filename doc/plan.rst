@@ -440,7 +440,7 @@ both corners (run R65). The routed repairs time setup at slow on the maximum
 extraction, then hold at fast on the minimum one.
 
 The estimates before routing take layer and wire RC for each corner, fitted
-by ``make fit-rc`` to release 1.0's routed top (``flow/rsp_top/fit_rc.py``,
+by ``make fit-rc`` to release 1.0's routed top (``flow/parasitics/fit_rc.py``,
 which writes ``flow/rsp_top/layer_rc.tcl``). Layer values are a least-squares
 fit of each net's extracted capacitance, and of its resistance less its cuts,
 to its routed length on each layer. Wire values, which the placement estimate
