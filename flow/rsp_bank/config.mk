@@ -70,7 +70,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_FLOW_DIR)/cts_repair.tcl
 export BANK_SDC_FILE = $(SDC_FILE)
 # The placement estimate reads near-critical data paths at most this much shorter than
-# sign-off, in 99 of 100 cases (doc/plan.rst, Parasitics).
+# sign-off in 99 of 100 cases.
 export SETUP_SLACK_MARGIN = 0.13
 # Hold into the SRAMs' address and data pins needs 0.1 ns in hand at sign-off.
 export HOLD_SLACK_MARGIN = 0.1
