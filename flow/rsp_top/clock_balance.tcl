@@ -49,7 +49,9 @@ proc ::root_time {iterm} {
 }
 
 # Take a buffer out of its net, handing its loads to its input net
+# The tree stage's own delay cells are dont_touch against the repairs, and may go here.
 proc ::bypass_buffer {inst} {
+  $inst setDoNotTouch 0
   set input [[$inst findITerm A] getNet]
   set output [output_net $inst]
   foreach iterm [$output getITerms] {
@@ -250,10 +252,17 @@ foreach branch $ordered {
   if {$excess > 0} {
     set gain 0.0
     set driver_net [$root getNet]
+    set bank [expr {[[[$root getInst] getMaster] getName] eq "rsp_bank"}]
     while {1} {
       set driver [driver_of $driver_net]
       if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] || [llength [$driver_net getITerms]] != 2} break
       set input [$driver findITerm A]
+
+      # Keep the strong buffer at a bank's pin, whose edge sets the bank's own tree delay
+      if {$bank && $driver_net eq [$root getNet] && [[$driver getMaster] getName] eq $::env(CLOCK_BALANCE_BUFFER)} {
+        set driver_net [$input getNet]
+        continue
+      }
       set step [expr {[get_property [pin_of [$driver findITerm X]] arrival_max_rise] - [get_property [pin_of $input] arrival_max_rise]}]
       if {$gain + $step > $excess + $tolerance / 2.0} break
       lappend removed [$driver getName]
