@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+"""Port trace comparison of two RTL versions"""
+
+import argparse
+import sys
+
+# Map the extended VCD states to plain logic values
+STATES = {}
+for letters, value in (("DL0dl", "0"), ("UH1uh", "1"), ("ZTFzf", "z")):
+    for letter in letters:
+        STATES[letter] = value
+
+
+def read_header(stream, path):
+    ports = {}
+    order = []
+    for line in stream:
+        words = line.split()
+        if words[:1] == ["$var"]:
+            if len(words) < 5 or words[1] != "port":
+                raise ValueError(f"{path}: unreadable declaration: {line.strip()}")
+            width = 1 if words[2] == "1" else int(words[2].strip("[]").split(":")[0]) + 1
+            ports[words[3]] = (words[4], width)
+            order.append(words[4])
+        elif words[:1] == ["$enddefinitions"]:
+            return ports, order
+    raise ValueError(f"{path}: no end of the declarations")
+
+
+def changes(stream, ports):
+    """Yield each time step as (time in ps, {port: value})."""
+    time = None
+    step = {}
+    for line in stream:
+        if line.startswith("#"):
+            if step:
+                yield time, step
+                step = {}
+            time = int(line[1:])
+        elif line.startswith("p"):
+            words = line.split()
+            if len(words) != 4 or words[3] not in ports:
+                raise ValueError(f"unreadable change at {time} ps: {line.strip()}")
+            name, width = ports[words[3]]
+            value = "".join(STATES.get(letter, "x") for letter in words[0][1:])
+            if len(value) != width:
+                raise ValueError(f"{name} at {time} ps has {len(value)} bits, not {width}")
+            step[name] = value
+    if step:
+        yield time, step
+
+
+def shown(value):
+    if set(value) <= {"0", "1"}:
+        return f"0x{int(value, 2):0{(len(value) + 3) // 4}x}"
+    return f"'b{value}"
+
+
+def compare(reference_path, candidate_path):
+    """Return (time, port, reference value, candidate value) of the first difference, and the step count."""
+    with open(reference_path) as reference, open(candidate_path) as candidate:
+        reference_ports, reference_order = read_header(reference, reference_path)
+        candidate_ports, candidate_order = read_header(candidate, candidate_path)
+        if reference_order != candidate_order:
+            missing = sorted(set(reference_order) ^ set(candidate_order))
+            return (0, f"port list ({' '.join(missing) or 'order'})", " ".join(reference_order),
+                    " ".join(candidate_order)), 0
+
+        # Step both traces through time and compare every port's value after each step
+        reference_steps = changes(reference, reference_ports)
+        candidate_steps = changes(candidate, candidate_ports)
+        reference_value = {}
+        candidate_value = {}
+        end = (float("inf"), {})
+        reference_next = next(reference_steps, end)
+        candidate_next = next(candidate_steps, end)
+        steps = 0
+        while reference_next is not end or candidate_next is not end:
+            time = min(reference_next[0], candidate_next[0])
+            touched = set()
+            if reference_next[0] == time:
+                reference_value.update(reference_next[1])
+                touched.update(reference_next[1])
+                reference_next = next(reference_steps, end)
+            if candidate_next[0] == time:
+                candidate_value.update(candidate_next[1])
+                touched.update(candidate_next[1])
+                candidate_next = next(candidate_steps, end)
+            for name in reference_order:
+                if name in touched and reference_value.get(name) != candidate_value.get(name):
+                    return (time, name, reference_value.get(name, "none"),
+                            candidate_value.get(name, "none")), steps
+            steps += 1
+        if steps == 0:
+            return (0, "trace", "no value change", "no value change"), 0
+        return None, steps
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--run", required=True)
+    parser.add_argument("--scope", required=True)
+    parser.add_argument("reference")
+    parser.add_argument("candidate")
+    options = parser.parse_args()
+
+    try:
+        difference, steps = compare(options.reference, options.candidate)
+    except (OSError, ValueError, KeyError) as error:
+        print(f"lockstep: {options.run}: {options.scope}: unreadable trace: {error}")
+        return 1
+    if difference is None:
+        print(f"lockstep: {options.run}: {options.scope}: same at all {steps} time steps")
+        return 0
+    time, port, reference, candidate = difference
+    print(f"lockstep: {options.run}: {options.scope}: first difference at {time / 1000:.3f} ns, "
+          f"port {port}: release {shown(reference)}, checkout {shown(candidate)}")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
