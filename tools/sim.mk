@@ -33,7 +33,7 @@ IDLE_LIMIT_PCT := 15
 
 export POPPY SIM_THREADS SIM_MODELS
 
-.PHONY: sim-netlist-bank sim-netlist-bank-run sim-netlist-top sim-netlist-top-run scan-shift four-state idle-ratio power-study
+.PHONY: sim-netlist-bank sim-netlist-bank-run sim-netlist-top sim-netlist-top-run scan-shift four-state idle-ratio power-study rtl-lockstep
 
 # Write the netlist and chain record of each level from a copy of its newest layout
 sim-netlist-bank:
@@ -123,3 +123,13 @@ power-study:
 	python3 scripts/power_study.py --level rsp_top $(POWER_STUDY_DIR)/rsp_top/cells.csv $(POWER_STUDY_DIR)/rsp_top/nets.csv \
 	  > $(POWER_STUDY_DIR)/rsp_top/tables.rst
 	@echo "power-study: tables in $(POWER_STUDY_DIR)/rsp_bank/tables.rst and $(POWER_STUDY_DIR)/rsp_top/tables.rst"
+
+# Compare the bench's port traces of this checkout's RTL with release 1.2's
+LOCKSTEP_RELEASE ?= 09fac9f
+LOCKSTEP_RTL ?= rtl
+LOCKSTEP_JOBS := 8
+
+rtl-lockstep:
+	LOCKSTEP_DIR=$(SIM_DIR)/lockstep LOCKSTEP_RELEASE=$(LOCKSTEP_RELEASE) LOCKSTEP_RTL=$(LOCKSTEP_RTL) \
+	  LOCKSTEP_JOBS=$(LOCKSTEP_JOBS) LOCKSTEP_SIM=tools/sim/lockstep_run.sh \
+	  scripts/rtl_lockstep.sh
