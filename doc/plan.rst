@@ -494,6 +494,102 @@ routing, where the estimate's error on single nets is large, and over 1.03
 on the routes, where the flow's extraction reads clock nets 4.9% and signal
 nets 1.4% above sign-off's.
 
+Bank parasitics
+^^^^^^^^^^^^^^^
+
+The bank's flow reads parasitics as sign-off does, like the top's. After
+routing, each stage report extracts the bank with the kit's rules at its
+corner's capacitance (``make rules-bank``: 1.12 times nominal at slow, 0.88
+at fast) and the technology's 20 ohm cuts, and times one mode and corner in
+a session of its own. The timing views take OpenROAD's nominal extraction of
+the final DEF, with the same cuts, and scale its capacitance by the same
+factors. Release 1.2's bank flow took the platform's 2 ohm cuts and one
+nominal extraction for both corners, which read its clock arrivals 0.060 ns
+early on average at slow (run R74).
+
+Before routing, the estimates take layer and wire RC for each corner, fitted
+by ``make fit-rc-bank`` to release 1.2's routed bank (final DEF 5c7eedd0,
+run R74).
+``flow/parasitics/fit_rc.py`` writes them to ``flow/rsp_bank/layer_rc.tcl``
+with the method of the top's fit: layer values are a least-squares fit of
+each net's extracted capacitance, and of its resistance less its cuts, to its
+routed length on each layer, and wire values are each net class's extracted
+totals over its estimated length. To fit the bank again, for example after a
+change of outline, run::
+
+   make fit-rc-bank FIT_RESULTS=<results folder of the routed bank> \
+     FIT_SOURCE="<what that layout is>"
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fit (slow; fast capacitance is 0.88/1.12 of it)
+     - Resistance
+     - Capacitance
+     - Residual per net, RMS
+   * - Metal2 (with Metal1)
+     - 1.003 ohm/um
+     - 149.9 aF/um
+     - capacitance 19.1%, resistance 22.5% over 18,847 nets
+   * - Metal3
+     - 0.533 ohm/um
+     - 170.5 aF/um
+     -
+   * - Metal4
+     - 0.458 ohm/um
+     - 135.8 aF/um
+     -
+   * - Metal5
+     - 0.451 ohm/um
+     - 138.8 aF/um
+     -
+   * - clock wires, per um of estimated length
+     - 4.169 ohm/um
+     - 129.7 aF/um
+     - capacitance 12.4% over 998 nets
+   * - signal wires, per um of estimated length
+     - 3.314 ohm/um
+     - 159.9 aF/um
+     - capacitance 26.3% over 17,849 nets
+
+The layer fit is within 1.0% in summed capacitance and 7.2% in summed
+resistance. As on the top, the residual of single nets is large because
+short nets carry pin access that no length predicts and long nets detour.
+
+The setup margin of the repairs behind the tree (``SETUP_SLACK_MARGIN``)
+covers what the placement estimate misses on the data paths that the repair
+decides on. To size it, release 1.2's routed cells were timed at slow twice (run R74),
+once with the placement estimate from these values and once on sign-off's
+extraction, and the worst path of each of the 1,000 worst endpoints of each
+path group was compared where both sides start it at the same point (1,718
+endpoints). The shortfall of an endpoint is sign-off's data path delay less
+the estimate's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate, release 1.2's routed bank at slow
+     - Mean shortfall
+     - Exceeded at 5%
+     - Exceeded at 1%
+   * - fitted layer and wire RC (this flow)
+     - -0.083 ns
+     - 0.085 ns
+     - 0.132 ns
+   * - kit's rules at nominal, 2 ohm cuts (release 1.2's flow)
+     - +0.066 ns
+     - 0.247 ns
+     - 0.298 ns
+
+A negative mean means that the estimate reads the data path long on
+average. The margin is the 1st percentile, rounded to 0.13 ns, so that at
+most one near-critical endpoint in a hundred leaves the repair with less
+slack at sign-off than it saw. Release 1.2's flow held 0.05 ns against a
+shortfall of 0.298 ns. On the bank that this flow built (run R74) the same
+comparison gives 0.091 ns at 1%, within the margin. ``HOLD_SLACK_MARGIN``
+stays at 0.1 ns, which hold into the SRAMs' address and data pins needs at
+sign-off, and is not taken from this fit.
+
 SRAM timing
 ~~~~~~~~~~~
 
