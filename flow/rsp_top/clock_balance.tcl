@@ -55,9 +55,13 @@ proc ::bypass_buffer {inst} {
   set input [[$inst findITerm A] getNet]
   set output [output_net $inst]
   foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
+    set load [$iterm getInst]
+    if {$load ne $inst} {
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
       $iterm disconnect
       $iterm connect $input
+      $load setDoNotTouch $held
     }
   }
   odb::dbInst_destroy $inst
