@@ -399,6 +399,8 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(ITEMS))
     parser.add_argument("cells")
     parser.add_argument("nets")
+    parser.add_argument("--no-items", action="store_true",
+                        help="leave out the recoverable items, whose registers the 1.2 layouts hold")
     args = parser.parse_args()
 
     note(f"{args.level} reading {args.cells}")
@@ -416,7 +418,10 @@ def main():
     gating_tables(args.level, cells)
     if args.level == "rsp_top":
         wire_tables(args.level, nets, parts)
-    item_tables(args.level, cells)
+    if args.no_items:
+        note(f"{args.level} recoverable items left out")
+    else:
+        item_tables(args.level, cells)
     note(f"{args.level} done")
 
 
