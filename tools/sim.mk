@@ -93,6 +93,8 @@ idle-ratio: sim-netlist-bank sim-netlist-top
 # Break each level's power down by cell from the windows that idle-ratio dumped.
 # Bank 0 stands for all four, since the banks differ by under 0.2%.
 POWER_STUDY_DIR = $(SIM_DIR)/power_study
+# Give --no-items on a layout that no longer holds release 1.2's registers
+POWER_STUDY_ARGS ?=
 POWER_STUDY_BANK_LIBS = $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 POWER_STUDY_TOP_LIBS = $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(SIM_BANK_TYP_LIB)
 
@@ -118,9 +120,9 @@ power-study:
 	  timeout 1800 $(OPENROAD) -threads $(SIM_THREADS) -no_init -no_splash -exit scripts/power_study.tcl \
 	  > $(POWER_STUDY_DIR)/rsp_top/power_study.log 2>&1 || { tail -5 $(POWER_STUDY_DIR)/rsp_top/power_study.log; exit 1; }
 	grep '^power-study:' $(POWER_STUDY_DIR)/rsp_top/power_study.log
-	python3 scripts/power_study.py --level rsp_bank $(POWER_STUDY_DIR)/rsp_bank/cells.csv $(POWER_STUDY_DIR)/rsp_bank/nets.csv \
+	python3 scripts/power_study.py --level rsp_bank $(POWER_STUDY_ARGS) $(POWER_STUDY_DIR)/rsp_bank/cells.csv $(POWER_STUDY_DIR)/rsp_bank/nets.csv \
 	  > $(POWER_STUDY_DIR)/rsp_bank/tables.rst
-	python3 scripts/power_study.py --level rsp_top $(POWER_STUDY_DIR)/rsp_top/cells.csv $(POWER_STUDY_DIR)/rsp_top/nets.csv \
+	python3 scripts/power_study.py --level rsp_top $(POWER_STUDY_ARGS) $(POWER_STUDY_DIR)/rsp_top/cells.csv $(POWER_STUDY_DIR)/rsp_top/nets.csv \
 	  > $(POWER_STUDY_DIR)/rsp_top/tables.rst
 	@echo "power-study: tables in $(POWER_STUDY_DIR)/rsp_bank/tables.rst and $(POWER_STUDY_DIR)/rsp_top/tables.rst"
 
