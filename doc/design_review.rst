@@ -9,7 +9,11 @@ each fix below is part of *Bismuth-RSP plan*. Rows DR-19 to DR-25 are cases
 that the closure runs found in the layouts and in the project's own checks;
 each names the runs in runs/ that found and fixed it. Rows DR-26 to DR-30
 are cases that ECO 1 found; DR-28 stays open for release 1.1. Rows DR-31 to
-DR-35 are cases that the correlation study and release 1.2 found.
+DR-35 are cases that the correlation study and release 1.2 found. Rows
+DR-P1 to DR-P8 come from the review of release 1.3's plan, rows DR-36 to
+DR-44 from the reviews of its clock gates, each made from the specification
+and the change alone before the change was built, and rows DR-45 to DR-47
+from its builds.
 
 Tests are runs of the top-level testbench, named by the plusarg that selects
 them. Flow runs are sign-off timing at the slow and fast corners and the
@@ -331,3 +335,146 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
      - A sg13g2_buf_8 drives each bank's pin, with the delay cells ahead of
        it, and the bank's arrival is read with its tree at the pin's slew.
      - R68
+   * - DR-P1
+     - At release 1.2's idle power of 3.188 mW the top passes 15% only while
+       its load stays above 21.25 mW, and caps on load and idle met one at a
+       time can still fail the ratio (16.9 and 2.55 mW give 15.1%).
+     - serious
+     - Load at most 19.25 mW, idle at most 2.55 mW and ratio at most 13.5%
+       in the same run; idle measures land with the load measures, and the
+       ratio is read on every build of the top (plan, Power).
+     - ``make idle-ratio`` on R76, R77, R78 and the release build
+   * - DR-P2
+     - A release counts mutants on the locked testbench alone, with one
+       survivor of margin in the control logic, so two survivors in new
+       enables fail it.
+     - serious
+     - Each new enable either shows a fault at a port in the locked runs or
+       changes no output; the mutant check runs as a release counts it
+       before an RTL change lands, and survivors stay listed.
+     - ``signoff run --only mutants`` before each RTL commit,
+       ``signoff run --release``
+   * - DR-P3
+     - Downsizing or gating cuts cell area, so a fixed outline falls below
+       its utilization band.
+     - serious
+     - Both outlines are derived again from the new content.
+     - ``make utilization``
+   * - DR-P4
+     - Re-implementing the bank on release 1.2's bank flow brings back the
+       2 ohm cuts and nominal extraction, which read the bank's clock
+       0.059 ns short at slow.
+     - serious
+     - The bank's flow takes each corner's fitted RC and extraction with
+       the technology's cuts, and a derived 0.13 ns margin (plan,
+       Parasitics).
+     - R74
+   * - DR-P5
+     - Once tb/ is locked, an own list of open items in tb/ beside
+       signoff/pending stops the sign-off command.
+     - minor
+     - Open items are kept in signoff/pending only.
+     - ``signoff run --only lock`` in CI
+   * - DR-P6
+     - The locked die ceilings bind on growth, and each bank's growth counts
+       four times at the top.
+     - serious
+     - Each level gets a net cell-area budget (R73); the gates remove more
+       multiplexers than they add cells.
+     - ``goals:die_area_um2`` at both levels
+   * - DR-P7
+     - A sizing stage that stops at the routed repair's 0.05 ns margin gives
+       0.05 to 0.10 ns at sign-off, short of the +0.10 ns target.
+     - serious
+     - No sizing stage runs; one would stop at 0.13 ns on the flow's routed
+       slow timing (plan, Power).
+     - sign-off slack at both levels
+   * - DR-P8
+     - Each clock measure has its own failing case: smaller cells at the
+       bank pins give back their delay, a gate at its branch root leaves
+       nothing for the routed balance to remove, and the profile branch was
+       0.32 ns late without the balance's mend.
+     - serious
+     - The bank-pin buffers stay, no gate moves, and every clock measure is
+       judged on the flat skew and hold with the routed balance in place.
+     - ``make clock-skew`` at slow and fast, flat hold
+   * - DR-36
+     - The FIFO's storage array was written from eight clocked blocks, one
+       for each entry, which one lint reports as several drivers.
+     - minor
+     - Each entry loads a register of its own, assigned into the array; the
+       FIFO crossing rule names those registers.
+     - sign-off design and crossings checks
+   * - DR-37
+     - No run fills the FIFO, so a fault in a gate on the overflow count
+       would not show, although it changes STATUS in silicon.
+     - serious
+     - The overflow count keeps its clock (plan, Power).
+     - none needed
+   * - DR-38
+     - A fault that weakens an entry gate's write term changes the FIFO's
+       contents only when it is full, which no run reaches.
+     - minor
+     - None in the design. Listed as a blind spot of the locked testbench.
+     - not covered
+   * - DR-39
+     - A ring node read gate held open reloads the read value while the
+       answer is shifted out, which shows only if the register changes in
+       those few ``clk_ring`` cycles, and no run reads one then.
+     - minor
+     - None in the design. Listed as a blind spot of the locked testbench.
+     - not covered
+   * - DR-40
+     - The plan called the tag counter ungated and listed only root gates.
+     - minor
+     - The plan's Ingress, Clock tree and Power sections describe the leaf
+       gates.
+     - this plan
+   * - DR-41
+     - The lane gate's enable ORs the 16 add flags, which are launched
+       behind the same gate, so it is the tightest new enable path.
+     - minor
+     - Kept; its setup is checked on the routed bank.
+     - bank sign-off slack (R78)
+   * - DR-42
+     - An inner test that repeats the request address gate's enable can no
+       longer be reached, costs branch coverage and keeps ten hold
+       multiplexers.
+     - minor
+     - The request address loads without it.
+     - ``signoff run --only coverage,mutants``
+   * - DR-43
+     - The request address gate makes a second gated ``clk_fab`` branch, and
+       the balance only aims the ``clk_fab`` mean.
+     - minor (watch)
+     - Judged on the flat skew with ``clk_fab``.
+     - ``make clock-skew``
+   * - DR-44
+     - The four-state check holds ``prf_valid`` and ``smp_valid`` low in
+       reset, so a request offered during reset is not shown to leave the
+       new gates' clocks known.
+     - minor
+     - None. Both enables clear asynchronously from reset in the RTL.
+     - not covered
+   * - DR-45
+     - The gated top's smaller content left an 18.24 um channel at 1.6:1,
+       under the 18.51 um that the south ports need (R75).
+     - serious (flow)
+     - The outline widens the core to the channel that the ports need and
+       lowers it to keep 54%.
+     - R76, ``make check-floorplan-top``
+   * - DR-46
+     - The routed balance took out the tree stage's dont_touch delay cells
+       ahead of a late bank and stopped (R75, R76).
+     - serious (flow)
+     - A late bank keeps the buffer at its pin and loses the cells ahead of
+       it, with dont_touch lifted only for the change.
+     - R76, R77, R78
+   * - DR-47
+     - Without a write multiplexer the FIFO entries read the running tag on
+       their data pins, whose low bits toggle in every cycle, so the top's
+       idle power was 2.607 mW (R76).
+     - serious (power)
+     - The entries take the tag through an AND with the write strobe.
+       Reviewed with the request address gate.
+     - R77, R78

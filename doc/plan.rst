@@ -63,11 +63,17 @@ Ingress
 ~~~~~~~
 
 ``smp_valid`` and ``smp_data`` are registered at the port on ``clk_smp``. A
-free-running counter on ``clk_smp``, ungated and cleared only by
-``rst_smp_n``, gives every group its tag (see Time base in the interface
-specification). The group and its tag are written into an 8-entry flop FIFO
-with Gray-coded pointers, and the ``clk_core`` side reads each entry under its
-synchronized copy of the write pointer. The read side sends each group with
+free-running counter on ``clk_smp``, cleared only by ``rst_smp_n``, gives
+every group its tag (see Time base in the interface specification). It counts
+every ``clk_smp`` cycle. Its low four bits are ungated, and its upper 27 bits
+sit behind a gate that opens on the carry out of the low four. The group and
+its tag are written into an 8-entry flop FIFO with Gray-coded pointers, and
+the ``clk_core`` side reads each entry under its synchronized copy of the
+write pointer. Each entry loads on a gated clock of its own, which opens only
+on a write to that entry, so no write multiplexer holds the other seven. The
+entries take the tag through an AND with the write strobe, because the tag's
+low bits turn over in every cycle and would otherwise toggle 248 data pins
+between writes. The read side sends each group with
 the low 21 bits of its tag down a two-stage broadcast pipeline to the
 ``bc_*`` pins of all four banks.
 
@@ -347,8 +353,10 @@ the same rising edge at time zero, and the paths between the two are timed
 both ways with no exception.
 
 Root clock gates (``rsp_clock_gate``) stop the clock where nothing works
-between rounds. The wrapper instantiates sg13g2_slgcp_1 by hand, because the
-Liberty marks it dont_use, and ``scan_en`` drives its test enable.
+between rounds, and leaf gates stop it for registers that hold their value
+through most cycles while their unit works (see Power). The wrapper
+instantiates sg13g2_slgcp_1 by hand, because the Liberty marks it dont_use,
+and ``scan_en`` drives its test enable.
 
 .. list-table::
    :header-rows: 1
@@ -370,9 +378,32 @@ Liberty marks it dont_use, and ``scan_en`` drives its test enable.
    * - command unit, result queue, profile control (one each)
      - ``clk_core``
      - a command, result, search write or fabric request is in progress
+   * - bank lanes and chip register, behind the bank's root gate
+     - ``clk_core``
+     - a lane accumulates, adds its last row or clears, or the bank is in
+       reset
+   * - bank window store and window outputs, behind the bank's root gate
+     - ``clk_core``
+     - a pass is transferred or a tap is sent
+   * - bank code register, behind the bank's root gate
+     - ``clk_core``
+     - a code word is written
+   * - ring node read value, at the top and in every bank
+     - ``clk_core``
+     - the core side samples the addressed register
+   * - each ingress FIFO entry (eight)
+     - ``clk_smp``
+     - that entry is written
+   * - ingress tag counter, upper 27 bits
+     - ``clk_smp``
+     - the low four bits carry out
+   * - profile port's read data and request address (one each)
+     - ``clk_fab``
+     - a read word is valid, or a request is taken
 
 Each bank's slot register, state control and ring request flop stay on the
-ungated branch, as do the ingress's tag counter and pointers.
+ungated branch, as do the low bits of the ingress's tag counter and its
+pointers.
 
 Clock tree
 ~~~~~~~~~~
@@ -714,22 +745,178 @@ No port accepts a transfer while the logic behind it is in reset.
 samples are dropped and ring bytes ignored. What each reset does alone is
 given in the interface specification (What each reset does alone).
 
-Idle power
-----------
+Power
+-----
+
+Power is measured on the standard cells alone, at the typical corner, on
+each level's routed layout with its extracted parasitics, by the idle-ratio
+script. The activity comes from the testbench's sustained workload run: the
+load window is all four banks folding one slot each, and the idle window is
+a stretch between rounds. Idle power must be at most 15% of load power at
+each level. Release 1.3 also holds each bank to 28.59 mW under load, and the
+top's own cells to 19.25 mW under load, 2.55 mW idle and a ratio of 13.5%,
+all in the same run. Sign-off's figure on the whole workload must not rise
+above release 1.2's (18.7156 mW for the bank, 96.2498 mW for the top), which
+a goal in each sign-off configuration holds.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 (run R73) register clock pins took 54% of a bank's load power
+and 39% of the top's. The load window is the fold, and in it the bank's
+lanes, window store and code register never change, yet they were clocked in
+every cycle: 15.0 mW of clock-pin power a bank. At the top, 88% of the
+register clock pins were already behind a gate, but the FIFO's 632 storage
+flops were clocked in every ``clk_smp`` cycle to write one entry in eight,
+and between rounds the clock network took 56% of the idle power.
+
+The leaf gates of the Clock tree section stop the clock of each such group.
+Each gate's enable covers every load of the registers behind it. Where a
+gate's enable equals the registers' own load condition, the registers load
+without a hold multiplexer, so a fault in the enable shows at a port. The
+lanes' gate also opens for their clear and their last add, and the lanes
+keep their own enables, so a gate held open changes only power. The FIFO
+entries take the running tag through an AND with the write strobe, because
+without a multiplexer the tag's low bits would toggle their data pins
+between writes (run R76).
+
+The power by class and by unit of release 1.3 follows, from the working
+build of the release commit (run R78, ``make power-study``). Figures are in
+mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - rsp_bank, load
+     - rsp_bank, idle
+     - rsp_top, load
+     - rsp_top, idle
+   * - clock tree buffers and inverters
+     - 1.558
+     - 0.223
+     - 2.736
+     - 0.843
+   * - clock gates, delay and balance cells
+     - 0.020
+     - 0.010
+     - 0.131
+     - 0.097
+   * - register and SRAM clock pins
+     - 3.242
+     - 0.373
+     - 5.695
+     - 0.618
+   * - clock wires
+     - 0.531
+     - 0.080
+     - 1.416
+     - 0.529
+   * - registers, the rest
+     - 2.207
+     - 0.093
+     - 4.202
+     - 0.208
+   * - combinational logic
+     - 1.163
+     - 0.000
+     - 3.741
+     - 0.068
+   * - leakage
+     - 0.005
+     - 0.005
+     - 0.006
+     - 0.006
+   * - standard cells
+     - 8.726
+     - 0.783
+     - 17.927
+     - 2.370
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Load
+     - Idle
+   * - bank fold
+     - 5.366
+     - 0.001
+   * - bank clock network
+     - 2.115
+     - 0.313
+   * - bank slot control
+     - 0.634
+     - 0.314
+   * - bank correlator control, lanes and window store
+     - 0.457
+     - 0.003
+   * - bank ring node
+     - 0.138
+     - 0.138
+   * - top broadcast
+     - 5.044
+     - 0.001
+   * - top clock network
+     - 4.327
+     - 1.512
+   * - top ingress
+     - 2.699
+     - 0.438
+   * - top command unit
+     - 2.697
+     - 0.019
+   * - top scan lockup latches
+     - 1.521
+     - 0.019
+   * - top profile control and writer
+     - 1.322
+     - 0.134
+   * - top ring node
+     - 0.143
+     - 0.138
+   * - top search, result queue, registers, reset synchronizers
+     - 0.174
+     - 0.109
+
+The bank's figures are those of ``g_bank[0]``. The four banks differ by
+under 0.6%.
+
+The idle ratio
+~~~~~~~~~~~~~~
+
+A cut in load power alone raises the idle ratio, so the top's idle power
+must stay at most 0.135 times its load power. The command unit's slot and
+result registers (1.73 mW of clock-pin power in the load window, R73) are
+left ungated for that reason: they work only under load, and gating them
+would take the top's ratio over 15%. Every gate that acts between rounds
+(the tag counter's upper bits, the profile port's read data and request
+address, the ring node's read value) landed with the FIFO's entry gates,
+which act under load only.
 
 Between rounds every clock keeps running, but only these toggle:
 
-- the clock trees up to the root gates,
-- the ungated branches, which are the tag counter, the FIFO pointers and
-  their synchronizers, each bank's slot register, state control and ring
-  request flop, the reset synchronizers and the gate enables,
+- the clock trees up to the root and leaf gates,
+- the ungated branches, which are the tag counter's low four bits, the FIFO
+  pointers and their synchronizers, the overflow count and its
+  synchronizer, each bank's slot register, state control and ring request
+  flop, the reset synchronizers and the gate enables,
 - the ring nodes on ``clk_ring``,
-- the fabric port on ``clk_fab``.
+- the fabric port's control flops on ``clk_fab``.
 
-The ungated flops must stay at a few hundred in all. Idle power must be at
-most 15% of full load, which is all four banks on one slot each, counting
-standard cells only. The idle-ratio script measures it with the activity of
-the testbench's sustained workload run.
+The overflow count keeps its clock, because no run of the testbench fills
+the FIFO, so a fault in a gate of its own would not show.
+
+Margins
+~~~~~~~
+
+The recovery keeps sign-off's setup slack at least +0.10 ns at each level,
+in flat timing too, so that a later ECO has room. No stage trades slack for
+power: the gates remove hold multiplexers, so a routed bank holds 377,769 um2
+of cells against release 1.2's 383,016 um2 (R78, R71), and they add no logic
+on a timed path but their enables, which come from registers. A sizing stage after routing, had it been needed, would stop at
+0.13 ns on the flow's routed slow timing, the 0.10 ns target plus the up to
+0.025 ns by which the flow reads capture clocks late (R69), rounded up.
 
 Scan
 ----

@@ -10,7 +10,7 @@ Two top-level changes follow R76's dump, on the same bank:
   gate that opens when a request is taken.
 
 Both were reviewed from the specification and the change alone before the
-build (review rows DR-47 to DR-49). This build kept an inner ``if`` on the
+build (review rows DR-42 to DR-44). This build kept an inner ``if`` on the
 request address that the review found unreachable; R78 drops it.
 
 .. list-table::
