@@ -638,3 +638,34 @@ corner with the functional constraints; hold is at the fast corner.
      - not read
      - 0
      - 385,954
+   * - R75
+     - rsp_bank, rsp_top 1.3
+     - bceedeb, c642de2
+     - bank routed; top stopped at the outline (FLW-0703), then at the
+       routed clock balance (ODB-0362)
+     - +0.678 bank (flow)
+     -
+     -
+     -
+     -
+     - 372,781 bank
+   * - R76
+     - rsp_bank, rsp_top 1.3
+     - 91893cb to 2fd94ed
+     - both routed on the bank's new flow; top idle 2.607 mW, ratio 14.32%
+     - +0.509 bank, +0.252 top (flow)
+     - 0
+     - +0.057 bank (flow)
+     -
+     -
+     - 377,769 bank
+   * - R77
+     - rsp_top 1.3
+     - a66cf4e with DR-42's inner test
+     - routed with the tag isolation; top idle 2.315 mW, ratio 12.54%
+     -
+     -
+     -
+     -
+     -
+     -
