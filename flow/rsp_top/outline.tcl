@@ -126,10 +126,12 @@ foreach term [$block getBTerms] {
 set channel_least [expr {$south_ports / $vertical_tracks}]
 
 # Widen the core where the aspect leaves the ports too narrow a channel
-# The height then shrinks to keep the area, so the utilization stays at the target.
+# The height then shrinks to keep the area. It is rounded up to a row here,
+# because one row of this width moves the utilization by half a point and
+# the placed netlist reads about 0.2 points over this estimate (R71, R78).
 if {$channel < $channel_least} {
   set core_width [expr {ceil((2 * $bank_width + $channel_least) / $site_width) * $site_width}]
-  set core_height [expr {floor($core_area / $core_width / $row_height) * $row_height}]
+  set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
   set channel [expr {$core_width - 2 * $bank_width}]
   set utilization [expr {100.0 * $content / ($core_width * $core_height - $bank_area)}]
   puts [format "outline: width set by the channel that the south ports need, aspect %.3f" \
