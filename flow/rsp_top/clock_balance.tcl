@@ -236,6 +236,7 @@ if {$routed} {
   global_route -start_incremental
 }
 set removed {}
+set strengthened {}
 set inserted {}
 set early {}
 set delayed 0
@@ -257,6 +258,7 @@ foreach branch $ordered {
     set gain 0.0
     set driver_net [$root getNet]
     set bank [expr {[[[$root getInst] getMaster] getName] eq "rsp_bank"}]
+    set kept ""
     while {1} {
       set driver [driver_of $driver_net]
       if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] || [llength [$driver_net getITerms]] != 2} break
@@ -264,6 +266,7 @@ foreach branch $ordered {
 
       # Keep the strong buffer at a bank's pin, whose edge sets the bank's own tree delay
       if {$bank && $driver_net eq [$root getNet] && [[$driver getMaster] getName] eq $::env(CLOCK_BALANCE_BUFFER)} {
+        set kept $driver
         set driver_net [$input getNet]
         continue
       }
@@ -275,6 +278,15 @@ foreach branch $ordered {
     }
     dict set shifts $name [expr {-$gain}]
     puts [format "clock_balance: %s %.3f ns late over %d pins, %.3f ns taken out" $name $excess $sinks $gain]
+
+    # Strengthen the pin's buffer of a bank that stays late
+    # The placer can leave it far from the pin (beside the profile SRAMs), so its
+    # wire to the pin is long and a faster edge there shortens the bank's own tree.
+    if {$kept ne "" && $excess - $gain > $tolerance} {
+      lappend strengthened [$kept getName]
+      puts [format "clock_balance: %s still %.3f ns late, its pin buffer becomes %s" $name \
+        [expr {$excess - $gain}] $::env(CLOCK_BALANCE_STRONG_BUFFER)]
+    }
   } else {
     dict set shifts $name [expr {-$excess}]
     lappend early [list $root [expr {-$excess}] $sinks]
@@ -319,6 +331,13 @@ foreach branch $early {
 }
 foreach name $removed {
   bypass_buffer [$block findInst $name]
+}
+foreach name $strengthened {
+  set inst [$block findInst $name]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_BALANCE_STRONG_BUFFER)]
+  $inst setDoNotTouch $held
 }
 
 # Keep the new cells from the repairs, once every chain stands

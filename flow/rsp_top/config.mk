@@ -121,6 +121,7 @@ export CLOCK_PAD_BUFFER = sg13g2_buf_2
 # than this from the top's register mean is shortened or delayed (doc/plan.rst, Clock tree).
 export CLOCK_BRANCH_TOLERANCE = 0.08
 export CLOCK_BALANCE_BUFFER = sg13g2_buf_8
+export CLOCK_BALANCE_STRONG_BUFFER = sg13g2_buf_16
 # Then the clk_fab chain's delay cells are lengthened until clk_fab's mean arrival
 # reaches the clk_core mean on each corner's extraction.
 export CLOCK_PAD_LONG_CELL = sg13g2_dlygate4sd2_1
