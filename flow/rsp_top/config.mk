@@ -111,8 +111,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # The placement estimate reads near-critical data paths at most this much shorter than
 # sign-off, in 99 of 100 cases (doc/plan.rst, Parasitics).
 export SETUP_SLACK_MARGIN = 0.12
-# On the routes the flow's extraction reads clock arrivals within 0.03 ns of sign-off's.
-export ROUTED_SETUP_MARGIN = 0.05
+# On the routes the repair keeps sign-off's +0.10 ns target, plus the up to 0.025 ns by
+# which the flow's extraction reads capture clocks late (R69), rounded up.
+export ROUTED_SETUP_MARGIN = 0.13
 export SCAN_BUFFER_CELL = sg13g2_buf_4
 # clk_fab is padded at its port with these cells up to the clk_core insertion.
 export CLOCK_PAD_CELL = sg13g2_dlygate4sd1_1
