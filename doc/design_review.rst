@@ -12,7 +12,7 @@ are cases that ECO 1 found; DR-28 stays open for release 1.1. Rows DR-31 to
 DR-35 are cases that the correlation study and release 1.2 found. Rows
 DR-P1 to DR-P8 come from the review of release 1.3's plan, rows DR-36 to
 DR-44 from the reviews of its clock gates, each made from the specification
-and the change alone before the change was built, and rows DR-45 to DR-47
+and the change alone before the change was built, and rows DR-45 to DR-48
 from its builds.
 
 Tests are runs of the top-level testbench, named by the plusarg that selects
@@ -478,3 +478,11 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
      - The entries take the tag through an AND with the write strobe.
        Reviewed with the request address gate.
      - R77, R78
+   * - DR-48
+     - With the routed repair at 0.05 ns the profile SRAM's read into
+       ``u_profile.data`` signed off at +0.092 ns, under the +0.10 ns that
+       release 1.3 keeps (R79).
+     - serious (margin)
+     - The routed repair aims at 0.13 ns, the target plus the flow's
+       optimism on capture clocks (plan, Parasitics).
+     - R81

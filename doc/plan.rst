@@ -517,8 +517,12 @@ these values reads the data path 0.118 ns long on average; it reads it short
 by more than 0.048 ns in 5% of cases and by more than 0.12 ns in 1%. The
 setup margin of the repairs behind the tree (``SETUP_SLACK_MARGIN``) is that
 0.12 ns. On the routes the flow's extraction reads clock arrivals at most
-0.026 ns late and setup at most 0.023 ns pessimistic at slow (run R65), so
-the routed repair aims at 0.05 ns.
+0.026 ns late and setup at most 0.023 ns pessimistic at slow (run R65).
+Release 1.2's routed repair aimed at 0.05 ns. Release 1.3 holds sign-off's
+setup slack at +0.10 ns or more, and a capture clock that the flow reads
+late makes its setup read optimistic, so the routed repair aims at
+0.10 + 0.025 ns, rounded up to 0.13 ns. At 0.05 ns the profile SRAM's read
+into ``u_profile.data`` signed off at +0.092 ns (run R79).
 
 Capacitance limits are cut to the Liberty value over 1.15 ahead of global
 routing, where the estimate's error on single nets is large, and over 1.03
