@@ -669,3 +669,43 @@ corner with the functional constraints; hold is at the fast corner.
      -
      -
      -
+   * - R78
+     - rsp_bank, rsp_top 1.3
+     - 2fd94ed with a66cf4e's RTL
+     - bank SIGNOFF PASS with ``--record``; top utilization 54.5%, fails
+     - +0.513 bank
+     - 0
+     - +0.053 bank
+     -
+     - 0
+     - 377,769 bank
+   * - R79
+     - rsp_top 1.3
+     - 659efad
+     - signed off except the mutant bar; flat skew 0.513 ns
+     - +0.092
+     - 0
+     - +0.071
+     -
+     - 0
+     -
+   * - R80
+     - rsp_top 1.3
+     - 9c938d7
+     - buf_16 at late banks' pins; flat skew 0.487 ns, setup +0.091 ns
+     - +0.091
+     - 0
+     -
+     -
+     -
+     -
+   * - R81
+     - rsp_top 1.3
+     - 7b6a5ba
+     - SIGNOFF OPEN (mutant bar) with ``--record``; flat skew 0.515 ns
+     - +0.126
+     - 0
+     - +0.070
+     -
+     - 0
+     - 479,978
