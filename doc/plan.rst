@@ -784,9 +784,11 @@ entries take the running tag through an AND with the write strobe, because
 without a multiplexer the tag's low bits would toggle their data pins
 between writes (run R76).
 
-The power by class and by unit of release 1.3 follows, from the working
-build of the release commit (run R78, ``make power-study``). Figures are in
-mW.
+The power by class and by unit of release 1.3 follows, from run R78
+(``make power-study``), whose bank is the released one. The released top
+(R81) has a new outline and routing, and its standard cells read
+18.507 mW under load and 2.415 mW between rounds against R78's 17.926 and
+2.370 mW. Figures are in mW.
 
 .. list-table::
    :header-rows: 1
