@@ -5,19 +5,22 @@ Bismuth-RSP integration notes
 macro in IHP SG13G2 that contains the four hardened correlator banks
 (``rsp_bank``) and the four profile SRAMs. You integrate it from the views
 that ``make views`` writes, and you drive its ports as *Bismuth-RSP
-interface* specifies. This edition describes release 1.2, the top rebuilt
-from the RTL with FLOOR (THRESHOLD bits 15:8), and its figures come from
-the clean release run R71 unless a row names another run. Every figure
-below names the run that made it.
-runs/index.rst gives the commit of each run, and the records in runs/ give
-the reports.
+interface* specifies. This edition describes release 1.3 (commit 19f5009),
+which recovers power with clock gates in the banks and at the top and
+leaves the function at every port as release 1.2 has it. Its figures come
+from the working builds of the release commit, R78 for the bank and R81 for
+the top, unless a row names another run. The clean run of the same content,
+R82, writes the views. runs/index.rst gives the commit of each run, and the
+records in runs/ give the reports.
 
 Views
 -----
 
 ``make views`` writes the views of both levels from the routed layouts and
 from the parasitics that sign-off extracted, into build/views/rsp_top/ and
-build/views/rsp_bank/. A level's files are written into a folder
+build/views/rsp_bank/. The views of release 1.3 are those of the clean run
+R82, which runs ``make views`` and ``make views-check`` on the same content
+as R78 and R81. A level's files are written into a folder
 ``LEVEL.new`` and moved into place only when all of them exist, so a view
 folder that you find is complete. The log of each step is kept in its
 logs/ subfolder. Write the views only from a layout that has passed the
@@ -81,7 +84,9 @@ mean of 1.414 ns, so ``make views-check`` read the top's shift hold at fast
 as +0.032 ns where sign-off read +0.084 ns. The views' figures are the
 stricter ones. In release 1.2 (R71) the views read the top's shift hold at
 fast as +0.022 ns at ``scan_out`` where sign-off reads +0.075 ns, and its
-functional setup at slow as +0.326 ns against +0.337 ns.
+functional setup at slow as +0.326 ns against +0.337 ns. The same
+comparison for release 1.3 comes from ``make views-check`` in R82, which was
+not run on R81.
 
 The bank's views in build/views/rsp_bank/ carry the same names with
 ``rsp_bank``. You need them only to time, simulate or check the top flat,
@@ -108,14 +113,67 @@ are in build/views/check/.
 Earlier releases
 ----------------
 
+Release 1.3 changes no function. ``make rtl-lockstep`` runs the
+testbench's twelve runs on the RTL of release 1.3 and on that of release
+1.2 and finds every port of the top and of each bank equal in every cycle,
+so software and benches written for 1.2 run unchanged. Both levels are new
+layouts, and the views of 1.3 replace those of 1.2 as a whole.
+
+The bank is new in 1.3. It carries its own clock gates (see Power), was
+built on each corner's fitted parasitics (run R74), and its die is smaller.
+Its pins keep their order along the north edge but not their coordinates,
+so the bank's views of 1.2 do not fit the top of 1.3. What changes at the
+boundary of each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (R71)
+     - Release 1.3 (bank R78, top R81)
+   * - top's setup and hold slack at sign-off
+     - +0.337 ns, +0.075 ns
+     - +0.126 ns, +0.070 ns
+   * - bank's setup and hold slack at sign-off
+     - +0.694 ns, +0.050 ns
+     - +0.513 ns, +0.053 ns
+   * - ``clk_core`` insertion, slow (flat)
+     - 2.733 ns
+     - 3.180 ns
+   * - flat skew, slow and fast
+     - 0.394 ns, 0.245 ns
+     - 0.515 ns, 0.247 ns
+   * - top's die
+     - 3,515.04 x 2,215.08 um
+     - 3,494.88 x 2,203.74 um
+   * - bank's die
+     - 1,722.72 x 880.74 um
+     - 1,717.92 x 873.18 um
+   * - channel between the bank columns
+     - 29.28 um
+     - 18.72 um
+   * - scan chain lengths (shift cycles), top and bank
+     - 1,180 to 1,183, 888 to 889
+     - 1,180 to 1,183, 888 to 889
+   * - top's standard cells, cell area
+     - 24,794, 491,378 um2
+     - 23,256, 479,978 um2
+   * - bank's standard cells, cell area
+     - 20,692, 383,016 um2
+     - 19,965, 377,769 um2
+   * - power at sign-off on the whole workload, bank and top
+     - 18.716 mW, 96.250 mW
+     - 10.853 mW, 62.27 mW
+
 Release 1.1 (commit 43fe368) is release 1.0's routed top with ECO 1, which
-adds the same FLOOR field. Its views come from that commit (``make views``
-there writes them into build/eco1/views/), and its utilization of 54.6%
-misses the outline's 54% within half a point, so it is not signed off.
-Release 1.2 carries FLOOR in its RTL and is a new layout, so its views
-replace both earlier releases' as a whole. With FLOOR at 0 every result and
-register read equals release 1.0's, so software written for 1.0 runs
-unchanged. What changes at the top's boundary between the releases:
+adds the FLOOR field (THRESHOLD bits 15:8). Its views come from that commit
+(``make views`` there writes them into build/eco1/views/), and its
+utilization of 54.6% misses the outline's 54% within half a point, so it is
+not signed off. Release 1.2 carries FLOOR in its RTL and is a new top
+layout, so its views replace both earlier releases' as a whole. With FLOOR
+at 0 every result and register read equals release 1.0's, so software
+written for 1.0 runs unchanged. What changed at the top's boundary between
+those releases:
 
 .. list-table::
    :header-rows: 1
@@ -145,18 +203,19 @@ unchanged. What changes at the top's boundary between the releases:
      - 24,604, 482,081 um2
      - 24,794, 491,378 um2
 
-The bank is release 1.0's, rebuilt byte for byte, and its views are the
-same files.
+The bank of release 1.2 is release 1.0's, rebuilt byte for byte, and its
+views are the same files.
 
 Outline and pins
 ----------------
 
 ==================================  =============================  ==========================
-Item                                rsp_top (R71 layout)           rsp_bank (abstract of the
-                                                                   R71 layout)
+Item                                rsp_top (R81 layout)           rsp_bank (abstract of the
+                                                                   R78 layout)
 ==================================  =============================  ==========================
-Die                                 3,515.04 x 2,215.08 um         1,722.72 x 880.74 um
-Core                                3,474.72 x 2,169.72 um         1,702.56 x 858.06 um
+Die                                 3,494.88 x 2,203.74 um         1,717.92 x 873.18 um
+                                    (7,701,807 um2)                (1,500,053 um2)
+Core                                3,454.56 x 2,158.38 um         1,697.76 x 850.50 um
 Margin from die to core, x and y    20.16 and 22.68 um             10.08 and 11.34 um
 Signal pins                         286 on the west, east and      205 on the north edge,
                                     south edges, Metal2 to Metal4  Metal4
@@ -167,9 +226,14 @@ Placement halo inside               20 um round each bank and      4 um round ea
                                     profile SRAM
 ==================================  =============================  ==========================
 
-The top's outline is that of the release run R71. It is sized from the top's own
-content at 54% utilization plus the four bank dies, at 1.6:1, so it moves a
-little with the netlist. The LEF in the views is the binding outline.
+The top's outline is that of R81. It is derived from the top's own content
+at 54% utilization plus the four bank dies, at 1.6:1 where that leaves the
+south ports a wide enough channel. The smaller content of release 1.3 did
+not, so the core is widened to the channel that the south ports need
+(18.51 um, see doc/plan.rst, Top) and lowered to keep 54%, which gives
+1.60:1. ``make utilization`` reads 54.1% after global placement (R81). The
+outline moves a little with the netlist, and the LEF in the views is the
+binding one.
 
 rsp_top
 ~~~~~~~
@@ -177,28 +241,44 @@ rsp_top
 The banks stand in a 2x2 at the corners of the core. Banks 0 and 1 form the
 southern row and banks 2 and 3 the northern one, each row from west to
 east, and the northern pair is mirrored (MX) so that every bank's pins face
-the central band. In R71 the band is 408.24 um high (y = 903.42 to
-1,311.66 um) and the channel between the bank columns is 29.28 um wide
-(x = 1,742.88 to 1,772.16 um). The band holds the top's logic and, at its
-east end, the four profile SRAMs in a 2x2. The bank halos cover the channel,
-so no cell is placed in it and it carries only the south ports' wires.
+the central band.
+
+.. table:: Placement of the banks in R81 (lower left corner of each die, um)
+
+   ====================  ========  ========  ===========
+   Instance              x         y         Orientation
+   ====================  ========  ========  ===========
+   ``g_bank[0].u_bank``  20.16     22.68     N
+   ``g_bank[1].u_bank``  1,756.80  22.68     N
+   ``g_bank[2].u_bank``  20.16     1,307.88  MX
+   ``g_bank[3].u_bank``  1,756.80  1,307.88  MX
+   ====================  ========  ========  ===========
+
+The band is therefore 412.02 um high (y = 895.86 to 1,307.88 um) and the
+channel between the bank columns is 18.72 um wide (x = 1,738.08 to
+1,756.80 um). The band holds the top's logic and, in its eastern half, the
+four profile SRAMs in a 2x2 with columns at x = 1,685.76 and 2,670.24 um.
+The bank halos cover the channel, so no cell is placed in it and it carries
+only the south ports' wires.
 
 =====  ======================================  =====  =================  ===========================
-Edge   Ports                                   Count  Layer              Span in R71
+Edge   Ports                                   Count  Layer              Pin centres in R81
 =====  ======================================  =====  =================  ===========================
-west   ``smp_*``, ``clk_smp``, ``rst_smp_n``   51     Metal3             y = 903.42 to 1,311.66 um
-east   ``cmd_*``, ``res_*``, ``prf_*``,        181    Metal3             y = 903.42 to 1,311.66 um
+west   ``smp_*``, ``clk_smp``, ``rst_smp_n``   51     Metal3             y = 918.96 to 1,018.92 um
+east   ``cmd_*``, ``res_*``, ``prf_*``,        181    Metal3             y = 919.38 to 1,272.18 um
        ``clk_core``, ``rst_core_n``,
        ``clk_fab``, ``rst_fab_n``
-south  ``ring_*``, ``clk_ring``,               54     Metal2 and Metal4  x = 1,713.60 to 1,800.96 um
+south  ``ring_*``, ``clk_ring``,               54     Metal2 and Metal4  x = 1,719.36 to 1,775.04 um
        ``rst_ring_n``, ``scan_*``
 north  none                                    0
 =====  ======================================  =====  =================  ===========================
 
-Each pin is 0.72 x 0.20 um on Metal3 and 0.20 x 0.72 um on Metal2 and
-Metal4, at least one track from the next. The south pins sit at the foot of
-the channel, because the banks block Metal1 to Metal5 and the channel is the
-only way from the south edge to the band.
+The west and east pins are placed within the band's height. Each pin is
+0.72 x 0.20 um on Metal3 and 0.20 x 0.72 um on Metal2 and Metal4, at least
+one track from the next. The south pins sit at the foot of the channel,
+within one channel width on either side of it, because the banks block
+Metal1 to Metal5 and the channel is the only way from the south edge to the
+band.
 
 The block uses Metal1 to Metal5 for signals and TopMetal1 and TopMetal2 for
 its grid. Its LEF keeps every strap that is not a supply pin as an
@@ -209,17 +289,20 @@ no halo outside the die, and the core ring lies inside the margin, between
 rsp_bank
 ~~~~~~~~
 
-Every bank pin is 0.20 x 0.72 um on Metal4 at the north edge, from
-x = 664.70 to 1,058.50 um. The pins are grouped by interface, from west to
-east the broadcast, the slot ports, the clocks and resets, the window bus,
-the ring and scan, at 1.68 um (four Metal4 tracks) a pin with 10 um between
-groups. The clocks sit near the middle of the edge (``clk_ring`` at
-x = 882.62 um, ``clk_core`` at 885.50 um), where the tree's root starts.
+Every bank pin is 0.20 x 0.72 um on Metal4 at the north edge, with centres
+from x = 661.92 to 1,055.52 um. The pins are grouped by interface, from west
+to east the broadcast, the slot ports, the clocks and resets, the window
+bus, the ring and scan. Inside a group they stand at least 0.96 um (two
+Metal4 tracks) apart, and the groups are separated by gaps of 10 um or
+more. The clocks sit near the middle of the edge (``clk_core`` at
+x = 883.68 um, ``clk_ring`` at 884.64 um), where the tree's root starts.
 The abstract obstructs Metal1 to TopMetal1 and leaves TopMetal2 free, which
 the top's straps cross.
 
-Power
------
+Power grid
+----------
+
+The grid of both levels is that of release 1.2.
 
 =========  ==========================================  =================================
 Layer      rsp_top                                     rsp_bank
@@ -251,12 +334,18 @@ and belongs to the chip's own budget.
 ========  =========================  ============================  ===========================
 Level     Fed at                     Worst drop                    Source
 ========  =========================  ============================  ===========================
-rsp_bank  every TopMetal1 strap      0.021%                        sign-off, R71
-rsp_bank  only the crossings with    0.029% on ``VDD`` (0.35 mV),  ``make bank-ir-context`` on
-          the top's TopMetal2        0.028% on ``VSS`` (0.34 mV)   the R71 top and bank
-          straps                                                   bank, at 1.2 V and 18.72 mW
-rsp_top   its TopMetal2 pins         0.141% (1.69 mV)              sign-off, R71
+rsp_bank  every TopMetal1 strap      0.026% on ``VDD`` (0.31 mV)   sign-off, R78
+rsp_bank  only the crossings with    0.029% on ``VDD`` (0.35 mV),  ``make bank-ir-context``,
+          the top's TopMetal2        0.028% on ``VSS`` (0.34 mV)   R82 (release 1.2, R71)
+          straps
+rsp_top   its TopMetal2 pins         0.112% on ``VSS`` (1.35 mV)   sign-off, R81
 ========  =========================  ============================  ===========================
+
+``make bank-ir-context`` was not run on R78 and R81. It runs in the clean run
+R82, so the bank's drop in context above is still release 1.2's figure, taken
+on the R71 top and bank at 1.2 V and 18.72 mW. The bank of release 1.3 draws
+10.85 mW at sign-off (R78), and its drop fed at every strap is 0.026%, well
+inside the 1.5% share.
 
 Clocks
 ------
@@ -294,25 +383,33 @@ arrival, so that both sides see the same edge at the same time. Any
 difference between the two adds to your side of a port path or takes from
 it, one for one.
 
-.. table:: Mean clock arrival that the port budgets count from (ns, the constraints' mean on sign-off's parasitics of the top, R70 and R71's layout)
+.. table:: Mean clock arrival that the port budgets count from (ns, sign-off's means on the top's extracted parasitics, R81)
 
    ============  =====  =====  =====
    Clock         slow   typ    fast
    ============  =====  =====  =====
-   ``clk_core``  2.453  1.593  1.105
-   ``clk_fab``   2.523  1.617  1.112
-   ``clk_smp``   1.056  0.663  0.442
-   ``clk_ring``  2.182  1.364  0.907
+   ``clk_core``  2.745  1.818  1.284
+   ``clk_fab``   2.752  1.737  1.157
+   ``clk_smp``   0.912  0.588  0.405
+   ``clk_ring``  2.444  1.501  0.978
    ============  =====  =====  =====
 
-The bank's own sign-off gives means of 1.255, 0.794 and 0.525 ns for
-``clk_core`` and 1.258, 0.777 and 0.507 ns for ``clk_ring`` at slow, typ
-and fast, from its clock pins (R54, the same layout as R71). Inside the top each bank's
-``clk_core`` pin is reached through the top's tree, a sg13g2_buf_8 and delay
-cells that the clock balance places (doc/plan.rst, Clock tree), so these
-figures matter only where you take the bank alone.
+These are the means that sign-off's clock check reports for each clock,
+mode and corner of R81, and the effective constraints that sign-off writes
+for each corner carry the reference pin nearest each mean. At slow, for
+example, the ``clk_core`` budgets count from
+``u_command.result_data[18]$_DFFE_PP0P_/CLK`` and the ``clk_fab`` budgets
+from ``u_profile.prf_rdata[44]$_DFF_P_/CLK``. The shift mode gives the same
+arrivals.
 
-The shift mode gives the same arrivals.
+The bank's own sign-off gives means of 1.414, 0.885 and 0.584 ns for
+``clk_core`` and 1.418, 0.882 and 0.591 ns for ``clk_ring`` at slow, typ and
+fast, from its clock pins (R78). Inside the top each bank's ``clk_core`` pin
+is reached through the top's tree, a strong buffer at the pin and delay
+cells that the clock balance places (doc/plan.rst, Clock tree), so these
+figures matter only where you take the bank alone. In R81 the pins of banks
+1 and 3 are driven by sg13g2_buf_16 and those of banks 0 and 2 by
+sg13g2_buf_8.
 
 ``clk_core`` skew is at most 0.6 ns over every register and SRAM clock pin
 of both levels, timed flat at both corners, and the ``clk_fab`` registers
@@ -322,16 +419,35 @@ registers fall inside the ``clk_core`` range. These limits cover the block
 alone, and the skew of your tree between the block's clock ports is outside
 them.
 
-.. table:: Flat clock arrival over both levels (ns, make clock-skew on sign-off's parasitics, R71)
+.. table:: Flat clock arrival over both levels (ns, make clock-skew on sign-off's parasitics, R81)
 
    ======  ==============  ==============  ==============  =====  ===========  =========
    Corner  ``clk_core``,   ``clk_core``,   ``clk_fab``     Skew   Skew with    Insertion
            top's           banks'                                 ``clk_fab``
            registers       registers
    ======  ==============  ==============  ==============  =====  ===========  =========
-   slow    2.339 to 2.733  2.499 to 2.724  2.636 to 2.695  0.394  0.394        2.733
-   fast    1.056 to 1.251  1.131 to 1.301  1.155 to 1.194  0.245  0.245        1.301
+   slow    2.665 to 3.180  2.905 to 3.148  2.877 to 2.917  0.515  0.515        3.180
+   fast    1.263 to 1.488  1.322 to 1.510  1.194 to 1.226  0.247  0.316        1.510
    ======  ==============  ==============  ==============  =====  ===========  =========
+
+.. table:: Flat ``clk_core`` arrival of each bank's registers (ns, make clock-skew, R81)
+
+   ====================  ==============  ==============
+   Instance              slow            fast
+   ====================  ==============  ==============
+   ``g_bank[0].u_bank``  2.905 to 3.018  1.326 to 1.377
+   ``g_bank[1].u_bank``  3.036 to 3.148  1.460 to 1.510
+   ``g_bank[2].u_bank``  2.905 to 3.017  1.322 to 1.373
+   ``g_bank[3].u_bank``  3.032 to 3.144  1.459 to 1.509
+   ====================  ==============  ==============
+
+At slow the earliest pin is the lockup latch ``scan_lockup_4_6`` and the
+latest the profile control's ``u_profile.read_issued``. Banks 1 and 3 end
+about 0.13 ns after banks 0 and 2, because their pin buffers can be placed
+no nearer than the channel between the profile SRAMs. The slow skew of
+0.515 ns is inside the 0.6 ns limit but over the project's aim of 0.5 ns
+(see Open items). At fast the ``clk_fab`` registers start 0.069 ns before
+the earliest ``clk_core`` pin, which sets the skew with ``clk_fab``.
 
 The skew check counts 17,774 ``clk_core`` pins (17,738 register and 36 SRAM
 clock pins) and 83 ``clk_fab`` pins. It takes the late arrival at each pin,
@@ -427,7 +543,7 @@ port, so each limit is two edges shorter.
 The testbench's ``reset_min`` run applies every reset at its minimum length,
 alone at several phases of a FIFO write, a ring access and a fabric read,
 and all together in mid-traffic, and checks every slot after it against the
-model. It passes in sign-off's bench check (R71).
+model. It passes in sign-off's bench check (R81).
 
 Scan
 ----
@@ -441,7 +557,7 @@ mode, and the hops into and out of the banks stay on ``clk_core``. An
 or crosses a partition edge. Each ``scan_out`` is gated by ``scan_en`` and
 is 0 in the functional mode.
 
-.. table:: Chains (make scan-shift on the R71 layouts)
+.. table:: Chains (make scan-shift on the R78 bank and the R81 top)
 
    ========  ======  ======================  ==============  ============
    Level     Chains  Flops a chain           Lockup latches  Shift cycles
@@ -543,7 +659,7 @@ under scan hops, and the rest under other.
 - Other is every remaining path, such as the banks' slot pins and the SRAM
   read data.
 
-.. table:: Hold-buffer area by crossing class (make hold-buffers on the R71 layouts)
+.. table:: Hold-buffer area by crossing class (make hold-buffers on the R78 bank and the R81 top)
 
    ================  =====  =========  =====  =====  =========  =====
    Class             rsp_bank                 rsp_top
@@ -551,25 +667,65 @@ under scan hops, and the rest under other.
    \                 Cells  Area       Share  Cells  Area       Share
                             (um2)                    (um2)
    ================  =====  =========  =====  =====  =========  =====
-   SRAM pins         320    4,162.2    1.09%  219    2,692.6    0.55%
-   sample broadcast  57     756.6      0.20%  1      7.3        0.00%
-   window buses      1      7.3        0.00%  0      0          0%
-   fabric crossing   0      0          0%     5      36.3       0.01%
-   scan hops         3      21.8       0.01%  107    1,460.6    0.30%
-   other             26     203.2      0.05%  165    1,212.0    0.25%
-   total             407    5,151.1    1.34%  497    5,408.8    1.10%
-   limit                    38,301.6   10%           49,137.8   10%
+   SRAM pins         344    4,530.6    1.20%  206    2,692.6    0.56%
+   sample broadcast  62     762.0      0.20%  0      0          0%
+   window buses      0      0          0%     1      7.3        0.00%
+   fabric crossing   0      0          0%     8      88.9       0.02%
+   scan hops         9      72.6       0.02%  108    1,264.6    0.26%
+   other             16     196.0      0.05%  1      14.5       0.00%
+   total             431    5,561.2    1.47%  324    4,067.9    0.85%
+   limit                    37,776.9   10%           47,997.8   10%
    ================  =====  =========  =====  =====  =========  =====
 
-Idle power
-----------
+Delay cells that hold repair did not add (six in the bank, seven at the
+top) are not counted. Against release 1.2 (R71) the top's share fell from
+1.10% to 0.85%, mostly in the class other, and the bank's rose from 1.34% to
+1.47% on the SRAM pins.
 
-Idle power must be at most 15% of full-load power at each level, counting
-standard cells only. ``make idle-ratio`` runs the testbench's workload
-(``+test=workload``) on the routed netlists from a fixed random flop state,
-dumps the switching activity of the two windows that the bench prints, and
-reads each window's power at the typical corner with extracted parasitics.
-The SRAMs' power is left out.
+Power
+-----
+
+Release 1.3 stops the clock of registers that hold their value through most
+cycles. Every gate is an sg13g2_slgcp_1 whose test enable is ``scan_en``, so
+all of them are open in shift. doc/plan.rst (Clocks and Power) gives each
+gate's enable and the reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Registers behind a gate of their own
+   * - rsp_bank
+     - ``clk_core``
+     - the lanes and chip register, the window store and window outputs,
+       the code register, the ring node's read value
+   * - rsp_top
+     - ``clk_smp``
+     - each of the eight ingress FIFO entries, the tag counter's upper 27
+       bits
+   * - rsp_top
+     - ``clk_fab``
+     - the profile port's read data, its request address
+   * - rsp_top
+     - ``clk_core``
+     - the ring node's read value
+
+The FIFO entries take the running tag through an AND with the write
+strobe, so that their data pins stand still between writes. None of this
+changes a port's behaviour.
+
+Power is measured on the standard cells alone, at the typical corner.
+Idle power must be at most 15% of full-load power at each level. Release
+1.3 also holds each bank to 28.59 mW under load and the top's own cells to
+19.25 mW under load, 2.55 mW idle and a ratio of 13.5%, all in the same run,
+and sign-off's power on the whole workload may not rise above release 1.2's.
+
+``make idle-ratio`` runs the testbench's workload (``+test=workload``) on
+the routed netlists from a fixed random flop state, dumps the switching
+activity of the two windows that the bench prints, and reads each window's
+power at the typical corner with extracted parasitics. The SRAMs' power is
+left out.
 
 The load window runs from ``load_start_ns`` to ``load_end_ns``, from the
 ``clk_smp`` edge of group S + 16 to that of group S + 507, where S is the
@@ -582,45 +738,84 @@ profiles read, and in which only the clocks run.
 .. table:: Windows of the workload (ns)
 
    ======  ============================  ============================
-   Window  Sign-off's bench at RTL, R70  make idle-ratio on the
-                                         netlists, R71 layouts
+   Window  Sign-off's bench at RTL, R81  make idle-ratio on the
+                                         netlists, R81
    ======  ============================  ============================
    load    53,097 to 57,031              52,265 to 56,199
    idle    164,287 to 185,287            159,816 to 180,816
    ======  ============================  ============================
 
-.. table:: Idle ratio (make idle-ratio, R71 layouts)
+.. table:: Load and idle power of the standard cells (make idle-ratio on the R78 bank and the R81 top)
 
-   ==============================================  ===========  ===========  ======
-   Level                                           Load window  Idle window  Ratio
-   ==============================================  ===========  ===========  ======
-   rsp_bank, ``g_bank[0].u_bank`` (worst of four)  31.768 mW    1.089 mW     3.43%
-   rsp_top, its own cells                          21.385 mW    3.188 mW     14.91%
-   ==============================================  ===========  ===========  ======
+   =================================  ===========  ===========  ======  ==================
+   Level                              Load window  Idle window  Ratio   Limits
+   =================================  ===========  ===========  ======  ==================
+   rsp_bank, worst of the four        8.763 mW     0.784 mW     8.99%   28.59 mW, 15%
+   instances
+   rsp_top, its own cells             18.507 mW    2.415 mW     13.05%  19.25 mW, 2.55 mW,
+                                                                        13.5%
+   =================================  ===========  ===========  ======  ==================
+
+The bank's load figure is that of ``g_bank[2].u_bank`` and its idle figure
+and ratio are those of ``g_bank[3].u_bank``. The four banks differ by under
+0.6%. In release 1.2 (R71) the same check read 31.768 mW and 1.089 mW
+(3.43%) for a bank and 21.385 mW and 3.188 mW (14.91%) for the top. The
+bank's load power fell to 28% because its lanes, window store and code
+register no longer clock during the fold. Its ratio rose for the same
+reason, since its idle power fell far less.
+
+.. table:: Power at sign-off on the whole workload (typical corner, every cell and macro of the level)
+
+   ========  ================  ==================
+   Level     Release 1.2, R71  Release 1.3
+   ========  ================  ==================
+   rsp_bank  18.716 mW         10.853 mW (R78)
+   rsp_top   96.250 mW         62.27 mW (R81)
+   ========  ================  ==================
+
+The top's figure counts each bank at the 10.85 mW of the bank's own
+sign-off. The split by class and by unit is in doc/plan.rst, Power.
 
 Open items
 ----------
 
-Release 1.2 is signed off. ``rsp_bank`` and ``rsp_top`` give SIGNOFF PASS
-in the release run R71, a clean ``make signoff``, and again under the
-release bars (R72), with their outline goals, and every one of the
-project's own checks passes on those layouts. Check the Status section of
-README.rst for the commit.
+``rsp_bank`` gives SIGNOFF PASS on R78. ``rsp_top`` passes 29 of sign-off's
+checks on R81 and stays open on one, the mutant bar, which signoff/pending
+lists with its cause. Every one of the project's own checks that ran on
+R81 passes, and the flat skew passes its 0.6 ns limit but misses the
+project's aim. Check the Status section of README.rst for the commit and
+for the clean run R82.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on R71
+     - Figure
      - Note
-   * - idle ratio of the top
-     - 14.91% against 15%
-     - 0.8 points above release 1.0's 14.09%, mostly the clock balance's
-       cells and the longer gated branches that stay clocked while idle
+   * - the top's mutant bar
+     - 25 of 30 caught against a bar of 26 (sign-off, R81)
+     - Listed in signoff/pending. Survivor 11 (``~full`` stuck at 1 in the
+       FIFO's write strobe) shows only once the FIFO is full, which no run
+       of the locked testbench reaches. Survivor 20 (``~rst_n`` inverted in
+       the top registers' gate enable) changes no output, but its
+       equivalence proof ends undecided within the time limit. Neither lies
+       in logic that release 1.3 added, and the locked testbench cannot
+       take a better test at a release.
+   * - the flat ``clk_core`` skew
+     - 0.515 ns at slow against the 0.5 ns aim, 0.247 ns at fast
+       (make clock-skew, R81)
+     - Listed in signoff/pending. Inside the 0.6 ns limit. Banks 1 and 3
+       end 0.13 ns after banks 0 and 2 because their pin buffers stand
+       160 um away, beside the profile SRAMs, and the profile control's
+       branch ends at 3.180 ns. R80 reached 0.487 ns, with setup at
+       +0.091 ns, under the +0.10 ns target.
+   * - the bank's IR drop in context and the views' read-back
+     - not run on R81
+     - Both run in the clean run R82 (see Power grid and Views).
    * - the test-mode capture
      - not timed
-     - a capture with ``scan_mode`` high and ``scan_en`` low is timed by
-       neither mode (see Scan)
+     - A capture with ``scan_mode`` high and ``scan_en`` low is timed by
+       neither mode (see Scan).
    * - offset between the ``clk_core`` and ``clk_fab`` ports
      - not measured
-     - time the crossing flat with your trees in place (see Clocks)
+     - Time the crossing flat with your trees in place (see Clocks).
