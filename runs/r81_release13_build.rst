@@ -42,9 +42,9 @@ open, and the record of its figures is in runs/signoff.csv.
      - 62.27 mW
    * - utilization, die
      - 54.4%, 7,786,090 um2
-     - 54.1%, 7,701,789 um2
-     - 54.1%, 7,701,789 um2
-     - 54.1%, 7,701,789 um2
+     - 54.1%, 7,701,807 um2
+     - 54.1%, 7,701,807 um2
+     - 54.1%, 7,701,807 um2
    * - hold buffers, IR
      - 1.10%, 0.141%
      - 0.84%
