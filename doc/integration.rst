@@ -84,9 +84,10 @@ mean of 1.414 ns, so ``make views-check`` read the top's shift hold at fast
 as +0.032 ns where sign-off read +0.084 ns. The views' figures are the
 stricter ones. In release 1.2 (R71) the views read the top's shift hold at
 fast as +0.022 ns at ``scan_out`` where sign-off reads +0.075 ns, and its
-functional setup at slow as +0.326 ns against +0.337 ns. The same
-comparison for release 1.3 comes from ``make views-check`` in R82, which was
-not run on R81.
+functional setup at slow as +0.326 ns against +0.337 ns. In release 1.3
+(R82) the views read the top's functional setup at slow as +0.123 ns
+against sign-off's +0.126 ns, and its hold at fast as +0.070 ns in both
+modes, as sign-off does.
 
 The bank's views in build/views/rsp_bank/ carry the same names with
 ``rsp_bank``. You need them only to time, simulate or check the top flat,
@@ -335,17 +336,15 @@ and belongs to the chip's own budget.
 Level     Fed at                     Worst drop                    Source
 ========  =========================  ============================  ===========================
 rsp_bank  every TopMetal1 strap      0.026% on ``VDD`` (0.31 mV)   sign-off, R78
-rsp_bank  only the crossings with    0.029% on ``VDD`` (0.35 mV),  ``make bank-ir-context``,
-          the top's TopMetal2        0.028% on ``VSS`` (0.34 mV)   R82 (release 1.2, R71)
-          straps
+rsp_bank  only the crossings with    0.032% on ``VDD`` (0.39 mV),  ``make bank-ir-context``,
+          the top's TopMetal2        0.030% on ``VSS`` (0.36 mV)   R82, at 1.2 V and
+          straps                                                   10.85 mW
 rsp_top   its TopMetal2 pins         0.112% on ``VSS`` (1.35 mV)   sign-off, R81
 ========  =========================  ============================  ===========================
 
-``make bank-ir-context`` was not run on R78 and R81. It runs in the clean run
-R82, so the bank's drop in context above is still release 1.2's figure, taken
-on the R71 top and bank at 1.2 V and 18.72 mW. The bank of release 1.3 draws
-10.85 mW at sign-off (R78), and its drop fed at every strap is 0.026%, well
-inside the 1.5% share.
+The bank of release 1.3 draws 10.85 mW at sign-off (R78). Fed only where the
+top's straps cross it, its drop is 0.032% (R82), well inside the 1.5%
+share.
 
 Clocks
 ------
@@ -809,9 +808,6 @@ for the clean run R82.
        160 um away, beside the profile SRAMs, and the profile control's
        branch ends at 3.180 ns. R80 reached 0.487 ns, with setup at
        +0.091 ns, under the +0.10 ns target.
-   * - the bank's IR drop in context and the views' read-back
-     - not run on R81
-     - Both run in the clean run R82 (see Power grid and Views).
    * - the test-mode capture
      - not timed
      - A capture with ``scan_mode`` high and ``scan_en`` low is timed by
