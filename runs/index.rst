@@ -709,3 +709,24 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 479,978
+   * - R82
+     - rsp_bank, rsp_top 1.3
+     - 19f5009
+     - clean ``make signoff``: bank PASS, top OPEN (mutant bar); every own
+       check and the views pass
+     - +0.513 bank, +0.126 top
+     - 0
+     - +0.053 bank, +0.070 top
+     -
+     - 0
+     - 377,769 bank, 479,978 top
+   * - R83
+     - rsp_bank, rsp_top 1.3
+     - 19f5009
+     - ``signoff run --release``: bank PASS, top FAIL on the mutant bar
+     - +0.513 bank, +0.126 top
+     - 0
+     - +0.053 bank, +0.070 top
+     -
+     - 0
+     - 377,769 bank, 479,978 top
