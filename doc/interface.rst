@@ -279,6 +279,21 @@ low in a cycle, that group's four samples are taken as zero. When no round is
 open and every bank is idle, the ingress writes nothing and its storage clock
 is stopped; the tag counter keeps counting.
 
+The groups wait for ``clk_core`` in a FIFO of eight. At its specified
+frequency ``clk_core`` reads them faster than ``clk_smp`` writes, so the FIFO
+never fills. If ``clk_core`` stops or runs slower while the ingress writes, a
+group that finds eight groups waiting is dropped, and each dropped group adds
+one to the overflow count in STATUS bits 15:8. The count stops at 255, and
+either ``rst_core_n`` or ``rst_smp_n`` clears it. The groups already waiting
+reach the banks in order and unchanged, and every later group keeps its own
+tag, so the tags that reach the banks skip exactly the dropped groups. If the
+last group kept has tag H and the first group written after the drop has tag
+G, the count grows by G - H - 1. A slot that is folding across the gap ends
+with status 4, a slot whose start group was dropped sees a later group first
+and ends with status 3, and a slot that starts at G or later folds as usual.
+At most eight of the groups sampled after the last ``clk_core`` edge before
+the drop are kept.
+
 You learn where the tag stands from the result of the open-round command
 (status 6). Its timestamp is 512 times the tag of the first group that the
 ingress passes to the banks after the command was accepted. That group was
