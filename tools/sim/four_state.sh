@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Control outputs of rsp_top after each reset, in four states from X
+# Control outputs and gated clocks of rsp_top after each reset, in four states from X
 set -uo pipefail
 
 fail() {
@@ -22,7 +22,8 @@ run_design() {
     --threads "$SIM_THREADS" --status "$SIM_WORK/$design.status" --status-ended > "$log" 2>&1
   local result=$?
   grep '^four-state:' "$log" | sed "s/^four-state: /four-state: $design: /"
-  if [ "$result" -ne 0 ] || ! grep -q '^four-state: every output known in time' "$log"; then
+  if [ "$result" -ne 0 ] || ! grep -q '^four-state: every output known in time' "$log" \
+    || ! grep -q '^four-state: every gated clock known in time' "$log"; then
     [ "$result" -eq 124 ] && echo "four-state: $design: no result within 600 s"
     grep -m 5 -iE 'error|fatal' "$log"
     return 1
@@ -35,6 +36,16 @@ echo "four-state: netlists from $(cat "$SIM_BANK/source.txt") and $(cat "$SIM_TO
 run_design netlist -DGATE_LEVEL "$SIM_BANK/rsp_bank.v" "$SIM_TOP/rsp_top.v" || failed+=(netlist)
 
 if [ "${#failed[@]}" -gt 0 ]; then
-  fail "outputs unknown after a reset in the ${failed[*]}"
+  fail "outputs or gated clocks unknown after a reset in the ${failed[*]}"
+fi
+
+# Compare the gate counts, since a netlist gate of another cell would go unwatched
+gates() {
+  sed -n 's/^four-state: \([0-9]*\) clock gates watched.*/\1/p' "$SIM_WORK/$1.log"
+}
+rtl_gates=$(gates RTL)
+netlist_gates=$(gates netlist)
+if [ -z "$rtl_gates" ] || [ -z "$netlist_gates" ] || [ "$netlist_gates" -lt "$rtl_gates" ]; then
+  fail "the netlist watches ${netlist_gates:-no} clock gates against ${rtl_gates:-no} in the RTL"
 fi
 echo "CHECK four-state PASS"

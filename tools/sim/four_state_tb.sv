@@ -1,6 +1,45 @@
 // Four-state reset bench
 `timescale 1ns / 1ps
 
+// Clock gates under watch
+package four_state_gates;
+  string path[$];
+  int cycle[$];
+  int last_unknown[$];
+  bit unknown[$];
+  bit observing = 1'b0;
+
+  // Register one watcher under the name of the gate it sits in
+  function automatic int add(string name);
+    path.push_back(name.substr(0, name.len() - 9));
+    cycle.push_back(0);
+    last_unknown.push_back(-1);
+    unknown.push_back(1'b1);
+    return path.size() - 1;
+  endfunction
+endpackage
+
+// Gated clock watcher, bound into every clock gate
+module four_state_gate_watch (
+  input logic clk,
+  input logic gated_clk
+);
+  int id = four_state_gates::add($sformatf("%m"));
+
+  always @(gated_clk) four_state_gates::unknown[id] = $isunknown(gated_clk);
+
+  always @(posedge clk) if (four_state_gates::observing) four_state_gates::cycle[id]++;
+
+  // Sample a picosecond after each change, once the cell's output has settled
+  // on the edge. A sample in the same step races the edge count.
+  always @(clk or gated_clk) begin
+    #0.001;
+    if (four_state_gates::observing && $isunknown(gated_clk)) begin
+      four_state_gates::last_unknown[id] = four_state_gates::cycle[id];
+    end
+  end
+endmodule
+
 module four_state_tb;
   localparam real CORE_PERIOD = 7.1428;
   localparam real SMP_PERIOD = 8.0128;
@@ -23,6 +62,10 @@ module four_state_tb;
   logic rst_ring_n = 1'b0;
   logic       ring_in_valid = 1'b0;
   logic [7:0] ring_in_data = 8'd0;
+  logic        smp_valid = 1'b0;
+  logic [47:0] smp_data = 48'd0;
+  logic        prf_valid = 1'b0;
+  logic [9:0]  prf_addr = 10'd0;
 
   wire        cmd_ready;
   wire        res_valid;
@@ -43,16 +86,16 @@ module four_state_tb;
     .rst_smp_n(rst_smp_n),
     .clk_ring(clk_ring),
     .rst_ring_n(rst_ring_n),
-    .smp_valid(1'b0),
-    .smp_data(48'd0),
+    .smp_valid(smp_valid),
+    .smp_data(smp_data),
     .cmd_valid(1'b0),
     .cmd_data(32'd0),
     .cmd_ready(cmd_ready),
     .res_valid(res_valid),
     .res_data(res_data),
     .res_ready(1'b1),
-    .prf_valid(1'b0),
-    .prf_addr(10'd0),
+    .prf_valid(prf_valid),
+    .prf_addr(prf_addr),
     .prf_ready(prf_ready),
     .prf_rvalid(prf_rvalid),
     .prf_rdata(prf_rdata),
@@ -93,6 +136,63 @@ module four_state_tb;
       #(RING_PERIOD / 2.0);
     end
   end
+
+  // Offer profile reads and samples, each valid held high or toggled
+  localparam int OFFER_NONE = 0;
+  localparam int OFFER_HELD = 1;
+  localparam int OFFER_TOGGLED = 2;
+  int offer = OFFER_NONE;
+
+  always @(negedge clk_fab) begin
+    prf_valid <= offer == OFFER_HELD || (offer == OFFER_TOGGLED && !prf_valid);
+    if (offer != OFFER_NONE) prf_addr <= prf_addr + 10'd397;
+  end
+
+  always @(negedge clk_smp) begin
+    smp_valid <= offer == OFFER_HELD || (offer == OFFER_TOGGLED && !smp_valid);
+    if (offer != OFFER_NONE) smp_data <= smp_data + 48'h5851_f42d_4c95;
+  end
+
+  // Watch the gated clock of every clock gate
+  // The netlists keep no rsp_clock_gate, so there the kit's gate cells are watched.
+`ifdef GATE_LEVEL
+  bind sg13g2_slgcp_1 four_state_gate_watch u_watch (.clk(CLK), .gated_clk(GCLK));
+  bind sg13g2_lgcp_1 four_state_gate_watch u_watch (.clk(CLK), .gated_clk(GCLK));
+`else
+  bind rsp_clock_gate four_state_gate_watch u_watch (.clk(clk), .gated_clk(gated_clk));
+`endif
+
+  localparam int LEVELS = 5;
+  string level_name[LEVELS] = '{"rsp_top", "bank 0", "bank 1", "bank 2", "bank 3"};
+  int level_gates[LEVELS];
+
+  function automatic bit contains(string text, string part);
+    for (int start = 0; start + part.len() <= text.len(); start++) begin
+      if (text.substr(start, start + part.len() - 1) == part) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Count the gates of each level, and fail where one has none
+  function automatic int count_gates();
+    int empty_levels = 0;
+    string line;
+    level_gates = '{default: 0};
+    foreach (four_state_gates::path[gate]) begin
+      int level = 0;
+      for (int b = 0; b < 4; b++) begin
+        if (contains(four_state_gates::path[gate], $sformatf("g_bank[%0d].u_bank.", b))) level = b + 1;
+      end
+      level_gates[level]++;
+    end
+    line = $sformatf("four-state: %0d clock gates watched:", four_state_gates::path.size());
+    for (int level = 0; level < LEVELS; level++) begin
+      line = {line, $sformatf(" %s %0d", level_name[level], level_gates[level])};
+      if (level_gates[level] == 0) empty_levels++;
+    end
+    $display("%s", line);
+    return empty_levels;
+  endfunction
 
   // Watch the control ports of the top and of each bank
   localparam int SIGNALS = 6 + 4 * 6;
@@ -210,9 +310,16 @@ module four_state_tb;
     for (int bank = 0; bank < 4; bank++) ring_read(bank + 1, 7'h08);
   endtask
 
+  localparam int EVENTS = 15;
   int failures = 0;
-  string reset_names[5] = '{"all", "core", "smp", "fab", "ring"};
-  int first_known[5][SIGNALS];
+  int gate_failures = 0;
+  string reset_names[EVENTS] = '{"all", "core", "smp", "fab", "ring",
+                                 "all+held", "all+toggled", "core+held", "core+toggled",
+                                 "smp+held", "smp+toggled", "fab+held", "fab+toggled",
+                                 "ring+held", "ring+toggled"};
+  int first_known[EVENTS][SIGNALS];
+  int gate_latest[EVENTS];
+  string late_gates[$];
 
   // Release the named resets, then note when each output became known for good
   task automatic release_and_check(int event_index, bit core, bit smp, bit fab, bit ring);
@@ -225,16 +332,50 @@ module four_state_tb;
     for (int index = 0; index < SIGNALS; index++) begin
       last_unknown[index] = $isunknown(sample(index)) ? 0 : -1;
     end
+    foreach (four_state_gates::path[gate]) begin
+      four_state_gates::cycle[gate] = 0;
+      four_state_gates::last_unknown[gate] = four_state_gates::unknown[gate] ? 0 : -1;
+    end
     observing = 1'b1;
+    four_state_gates::observing = 1'b1;
     fork
       ring_reads();
       repeat (OBSERVED_RING_CYCLES) @(posedge clk_ring);
     join
     observing = 1'b0;
+    four_state_gates::observing = 1'b0;
     for (int index = 0; index < SIGNALS; index++) begin
       first_known[event_index][index] = last_unknown[index] >= cycle[domain[index]] ? -1 : last_unknown[index] + 1;
       if (first_known[event_index][index] < 0 || first_known[event_index][index] > LIMIT_CYCLES) failures++;
     end
+    gate_latest[event_index] = 0;
+    foreach (four_state_gates::path[gate]) begin
+      int known;
+      known = four_state_gates::last_unknown[gate] >= four_state_gates::cycle[gate]
+              ? -1 : four_state_gates::last_unknown[gate] + 1;
+      if (known < 0 || known > LIMIT_CYCLES) begin
+        gate_failures++;
+        late_gates.push_back($sformatf("%s after %s: %s", four_state_gates::path[gate], reset_names[event_index],
+                                       known < 0 ? "never known" : $sformatf("first known cycle %0d", known)));
+      end
+      if (known < 0 || gate_latest[event_index] < 0) gate_latest[event_index] = -1;
+      else if (known > gate_latest[event_index]) gate_latest[event_index] = known;
+    end
+  endtask
+
+  // Offer requests, assert the named resets under them, and release with the requests still going
+  task automatic release_under_requests(int event_index, bit core, bit smp, bit fab, bit ring, real length, int mode);
+    offer = mode;
+    repeat (3) @(posedge clk_fab);
+    #(1.7);
+    if (core) rst_core_n = 1'b0;
+    if (smp) rst_smp_n = 1'b0;
+    if (fab) rst_fab_n = 1'b0;
+    if (ring) rst_ring_n = 1'b0;
+    #(length);
+    release_and_check(event_index, core, smp, fab, ring);
+    offer = OFFER_NONE;
+    repeat (4) @(posedge clk_fab);
   endtask
 
   // Apply every reset together, then each alone, at its minimum length
@@ -243,6 +384,10 @@ module four_state_tb;
     $display("four-state: %0d watched outputs, known by cycle %0d of each one's clock after a release",
              SIGNALS, LIMIT_CYCLES);
     $display("four-state: each release is followed by a status read of every ring node");
+    if (count_gates() > 0) begin
+      $error("four-state: a level of the design has no clock gate to watch");
+      $finish;
+    end
     #(120.0);
     release_and_check(0, 1, 1, 1, 1);
 
@@ -266,13 +411,26 @@ module four_state_tb;
     #(120.0);
     release_and_check(4, 0, 0, 0, 1);
 
+    // Repeat each reset with profile reads and samples offered across it
+    $display("four-state: again with prf_valid and smp_valid offered across each reset, held or toggled");
+    release_under_requests(5, 1, 1, 1, 1, 120.0, OFFER_HELD);
+    release_under_requests(6, 1, 1, 1, 1, 120.0, OFFER_TOGGLED);
+    release_under_requests(7, 1, 0, 0, 0, 120.0, OFFER_HELD);
+    release_under_requests(8, 1, 0, 0, 0, 120.0, OFFER_TOGGLED);
+    release_under_requests(9, 0, 1, 0, 0, 25.0, OFFER_HELD);
+    release_under_requests(10, 0, 1, 0, 0, 25.0, OFFER_TOGGLED);
+    release_under_requests(11, 0, 0, 1, 0, 43.0, OFFER_HELD);
+    release_under_requests(12, 0, 0, 1, 0, 43.0, OFFER_TOGGLED);
+    release_under_requests(13, 0, 0, 0, 1, 120.0, OFFER_HELD);
+    release_under_requests(14, 0, 0, 0, 1, 120.0, OFFER_TOGGLED);
+
     // Print the first known cycle of each output after each release, -1 for never known
     for (int index = 0; index < SIGNALS; index++) begin
       line = {"four-state: ", name[index], " first known cycle after"};
-      for (int event_index = 0; event_index < 5; event_index++) begin
+      for (int event_index = 0; event_index < EVENTS; event_index++) begin
         line = {line, $sformatf(" %s %0d", reset_names[event_index], first_known[event_index][index])};
       end
-      for (int event_index = 0; event_index < 5; event_index++) begin
+      for (int event_index = 0; event_index < EVENTS; event_index++) begin
         if (first_known[event_index][index] < 0 || first_known[event_index][index] > LIMIT_CYCLES) begin
           line = {line, "  late"};
           break;
@@ -282,6 +440,16 @@ module four_state_tb;
     end
     if (failures == 0) $display("four-state: every output known in time after every reset");
     else $error("four-state: %0d outputs unknown too long after a reset", failures);
+
+    // Print the latest first known cycle over the gated clocks after each release, then each late gate
+    line = "four-state: gated clocks first known cycle after";
+    for (int event_index = 0; event_index < EVENTS; event_index++) begin
+      line = {line, $sformatf(" %s %0d", reset_names[event_index], gate_latest[event_index])};
+    end
+    $display("%s", line);
+    foreach (late_gates[gate]) $display("four-state: gated clock late, %s", late_gates[gate]);
+    if (gate_failures == 0) $display("four-state: every gated clock known in time after every reset");
+    else $error("four-state: %0d gated clocks unknown too long after a reset", gate_failures);
     $finish;
   end
 endmodule
