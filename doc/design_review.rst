@@ -454,8 +454,10 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
        reset, so a request offered during reset is not shown to leave the
        new gates' clocks known.
      - minor
-     - None. Both enables clear asynchronously from reset in the RTL.
-     - not covered
+     - None in the design, since both enables clear asynchronously from
+       reset in the RTL. The four-state check offers both requests, held and
+       toggled, across every reset and watches every gated clock.
+     - ``make four-state``
    * - DR-45
      - The gated top's smaller content left an 18.24 um channel at 1.6:1,
        under the 18.51 um that the south ports need (R75).
