@@ -56,15 +56,16 @@ def shown(value):
     return f"'b{value}"
 
 
-def compare(reference_path, candidate_path):
-    """Return (time, port, reference value, candidate value) of the first difference, and the step count."""
+def compare(reference_path, candidate_path, prefix=False):
+    """Return (time, port, reference value, candidate value) of the first difference, the step count and the
+    time steps that the candidate has beyond the reference's last one."""
     with open(reference_path) as reference, open(candidate_path) as candidate:
         reference_ports, reference_order = read_header(reference, reference_path)
         candidate_ports, candidate_order = read_header(candidate, candidate_path)
         if reference_order != candidate_order:
             missing = sorted(set(reference_order) ^ set(candidate_order))
             return (0, f"port list ({' '.join(missing) or 'order'})", " ".join(reference_order),
-                    " ".join(candidate_order)), 0
+                    " ".join(candidate_order)), 0, 0
 
         # Step both traces through time and compare every port's value after each step
         reference_steps = changes(reference, reference_ports)
@@ -75,7 +76,12 @@ def compare(reference_path, candidate_path):
         reference_next = next(reference_steps, end)
         candidate_next = next(candidate_steps, end)
         steps = 0
+        beyond = 0
         while reference_next is not end or candidate_next is not end:
+            # With a prefix, the candidate may go on after the reference's last step
+            if prefix and reference_next is end:
+                beyond = 1 + sum(1 for _ in candidate_steps)
+                break
             time = min(reference_next[0], candidate_next[0])
             touched = set()
             if reference_next[0] == time:
@@ -89,26 +95,32 @@ def compare(reference_path, candidate_path):
             for name in reference_order:
                 if name in touched and reference_value.get(name) != candidate_value.get(name):
                     return (time, name, reference_value.get(name, "none"),
-                            candidate_value.get(name, "none")), steps
+                            candidate_value.get(name, "none")), steps, 0
             steps += 1
         if steps == 0:
-            return (0, "trace", "no value change", "no value change"), 0
-        return None, steps
+            return (0, "trace", "no value change", "no value change"), 0, 0
+        return None, steps, beyond
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True)
     parser.add_argument("--scope", required=True)
+    parser.add_argument("--prefix", action="store_true",
+                        help="the reference may end first; the candidate's later steps are counted, not compared")
     parser.add_argument("reference")
     parser.add_argument("candidate")
     options = parser.parse_args()
 
     try:
-        difference, steps = compare(options.reference, options.candidate)
+        difference, steps, beyond = compare(options.reference, options.candidate, options.prefix)
     except (OSError, ValueError, KeyError) as error:
         print(f"lockstep: {options.run}: {options.scope}: unreadable trace: {error}")
         return 1
+    if difference is None and beyond:
+        print(f"lockstep: {options.run}: {options.scope}: same at all {steps} time steps of the reference, "
+              f"{beyond} more after its end")
+        return 0
     if difference is None:
         print(f"lockstep: {options.run}: {options.scope}: same at all {steps} time steps")
         return 0

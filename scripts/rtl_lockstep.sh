@@ -21,20 +21,31 @@ throttle() {
 rm -rf "$LOCKSTEP_DIR"
 mkdir -p "$LOCKSTEP_DIR/release/source"
 
-# Take the release's RTL and file list from git
-git archive "$LOCKSTEP_RELEASE" rtl design.json | tar -x -C "$LOCKSTEP_DIR/release/source" \
-  || fail "no RTL of $LOCKSTEP_RELEASE in git"
-echo "lockstep: release $(git rev-parse --short "$LOCKSTEP_RELEASE") against the RTL in $LOCKSTEP_RTL"
+# Take the release's RTL and file list from git. With LOCKSTEP_BENCH, both sides take
+# this checkout's RTL, and the release side takes that commit's testbench instead.
+LOCKSTEP_BENCH=${LOCKSTEP_BENCH:-}
+if [ -n "$LOCKSTEP_BENCH" ]; then
+  git archive "$LOCKSTEP_BENCH" tb | tar -x -C "$LOCKSTEP_DIR/release/source" \
+    || fail "no testbench of $LOCKSTEP_BENCH in git"
+  cp design.json "$LOCKSTEP_DIR/release/source/design.json"
+  mkdir -p "$LOCKSTEP_DIR/release/source/rtl"
+  cp "$LOCKSTEP_RTL"/* "$LOCKSTEP_DIR/release/source/rtl/"
+  echo "lockstep: testbench of $(git rev-parse --short "$LOCKSTEP_BENCH") against this checkout's, both on the RTL in $LOCKSTEP_RTL"
+else
+  git archive "$LOCKSTEP_RELEASE" rtl design.json | tar -x -C "$LOCKSTEP_DIR/release/source" \
+    || fail "no RTL of $LOCKSTEP_RELEASE in git"
+  echo "lockstep: release $(git rev-parse --short "$LOCKSTEP_RELEASE") against the RTL in $LOCKSTEP_RTL"
+fi
 
-# Write each side's file list, with this checkout's bench and the trace module
-# $1 side, $2 design.json, $3 folder that holds rtl/
+# Write each side's file list, with the trace module
+# $1 side, $2 design.json, $3 folder that holds rtl/, $4 folder that holds tb/
 write_file_list() {
-  python3 - "$2" "$3" "$LOCKSTEP_RTL" > "$LOCKSTEP_DIR/$1/files.f" <<'EOF'
+  python3 - "$2" "$3" "$LOCKSTEP_RTL" "$4" > "$LOCKSTEP_DIR/$1/files.f" <<'EOF'
 import json
 import os
 import sys
 
-design_path, root, rtl = sys.argv[1:]
+design_path, root, rtl, bench_root = sys.argv[1:]
 design = json.load(open(design_path))
 checkout = json.load(open("design.json"))
 for name in design["files"]:
@@ -42,7 +53,7 @@ for name in design["files"]:
         name = os.path.join(rtl, name[len("rtl/"):])
     print(os.path.abspath(os.path.join(root, name)))
 for name in checkout["bench"]["files"]:
-    print(os.path.abspath(name))
+    print(os.path.abspath(os.path.join(bench_root, name)))
 print(os.path.abspath("scripts/lockstep_trace.sv"))
 EOF
   while read -r file; do
@@ -51,9 +62,11 @@ EOF
 }
 
 mkdir -p "$LOCKSTEP_DIR/checkout"
-write_file_list release "$LOCKSTEP_DIR/release/source/design.json" "$LOCKSTEP_DIR/release/source" \
+release_bench=.
+[ -n "$LOCKSTEP_BENCH" ] && release_bench="$LOCKSTEP_DIR/release/source"
+write_file_list release "$LOCKSTEP_DIR/release/source/design.json" "$LOCKSTEP_DIR/release/source" "$release_bench" \
   || fail "no file list of the release"
-write_file_list checkout design.json . || fail "no file list of the checkout"
+write_file_list checkout design.json . . || fail "no file list of the checkout"
 
 # Read the sign-off bench's runs and the clk_core period from design.json
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -110,7 +123,7 @@ done
 # Compare every level's trace of every run
 compare() {
   local run=$1 scope=$2
-  python3 scripts/lockstep_compare.py --run "$run" --scope "$scope" \
+  python3 scripts/lockstep_compare.py --run "$run" --scope "$scope" ${LOCKSTEP_BENCH:+--prefix} \
     "$LOCKSTEP_DIR/release/$run/$scope.evcd" "$LOCKSTEP_DIR/checkout/$run/$scope.evcd" \
     > "$LOCKSTEP_DIR/checkout/$run/$scope.compare" 2>&1
   echo $? >> "$LOCKSTEP_DIR/checkout/$run/$scope.compare"
@@ -136,6 +149,8 @@ for plusargs in "${runs[@]}"; do
       result=different
       head -n -1 "$report" | sed 's/^/  /'
       failed+=("$run:$scope")
+    elif [ "$result" = same ] && grep -q 'more after its end' "$report"; then
+      result="same, then longer"
     fi
   done
   printf '%-22s %-12s %-12s %s\n' "$run" "$(cat "$LOCKSTEP_DIR/release/$run/seconds" 2>/dev/null)" \
