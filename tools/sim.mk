@@ -33,7 +33,7 @@ IDLE_LIMIT_PCT := 15
 
 export POPPY SIM_THREADS SIM_MODELS
 
-.PHONY: sim-netlist-bank sim-netlist-bank-run sim-netlist-top sim-netlist-top-run scan-shift four-state idle-ratio power-study rtl-lockstep
+.PHONY: sim-netlist-bank sim-netlist-bank-run sim-netlist-top sim-netlist-top-run scan-shift four-state idle-ratio power-study rtl-lockstep bench-lockstep
 
 # Write the netlist and chain record of each level from a copy of its newest layout
 sim-netlist-bank:
@@ -133,5 +133,14 @@ LOCKSTEP_JOBS := 8
 
 rtl-lockstep:
 	LOCKSTEP_DIR=$(SIM_DIR)/lockstep LOCKSTEP_RELEASE=$(LOCKSTEP_RELEASE) LOCKSTEP_RTL=$(LOCKSTEP_RTL) \
-	  LOCKSTEP_JOBS=$(LOCKSTEP_JOBS) LOCKSTEP_SIM=tools/sim/lockstep_run.sh \
+	  LOCKSTEP_BENCH= LOCKSTEP_JOBS=$(LOCKSTEP_JOBS) LOCKSTEP_SIM=tools/sim/lockstep_run.sh \
+	  scripts/rtl_lockstep.sh
+
+# Compare this checkout's testbench with an earlier one's on this RTL. Each earlier
+# run must be a prefix of the same run now.
+LOCKSTEP_BENCH ?= 9c577bb
+
+bench-lockstep:
+	LOCKSTEP_DIR=$(SIM_DIR)/bench_lockstep LOCKSTEP_RELEASE=HEAD LOCKSTEP_RTL=$(LOCKSTEP_RTL) \
+	  LOCKSTEP_BENCH=$(LOCKSTEP_BENCH) LOCKSTEP_JOBS=$(LOCKSTEP_JOBS) LOCKSTEP_SIM=tools/sim/lockstep_run.sh \
 	  scripts/rtl_lockstep.sh
