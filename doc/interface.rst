@@ -602,6 +602,13 @@ it receives the request's last byte, and every node between it and
 A write to a read-only register changes nothing and is answered with status
 0.
 
+A read returns the register as it stands at the access, which the node
+performs on ``clk_core`` between receiving the request's last byte and
+sending the answer's first byte, and all four data bytes of the answer come
+from that one value. A change after the node has sent the first byte (STATUS
+when a round opens, say) is therefore not in that answer, even while its
+data bytes are still on the way, and a later read returns it.
+
 Top registers (hop 0):
 
 .. list-table::
