@@ -50,6 +50,19 @@ def changes(stream, ports):
         yield time, step
 
 
+def last_time(path):
+    """Return the time of a trace's last step, read from its end."""
+    with open(path, "rb") as stream:
+        stream.seek(0, 2)
+        size = stream.tell()
+        stream.seek(max(0, size - (1 << 20)))
+        lines = stream.read().decode(errors="replace").splitlines()
+    for line in reversed(lines):
+        if line.startswith("#"):
+            return int(line[1:])
+    raise ValueError(f"{path}: no time step in the last MB")
+
+
 def shown(value):
     if set(value) <= {"0", "1"}:
         return f"0x{int(value, 2):0{(len(value) + 3) // 4}x}"
@@ -75,12 +88,15 @@ def compare(reference_path, candidate_path, prefix=False):
         end = (float("inf"), {})
         reference_next = next(reference_steps, end)
         candidate_next = next(candidate_steps, end)
+        # With a prefix, the candidate may go on after the reference ends. The reference's
+        # last step is left out, since the simulator can stop part way through it.
+        reference_end = last_time(reference_path) if prefix else None
         steps = 0
         beyond = 0
         while reference_next is not end or candidate_next is not end:
-            # With a prefix, the candidate may go on after the reference's last step
-            if prefix and reference_next is end:
-                beyond = 1 + sum(1 for _ in candidate_steps)
+            if prefix and (reference_next is end or reference_next[0] >= reference_end):
+                rest = [candidate_next] if candidate_next is not end else []
+                beyond = sum(1 for step in rest + list(candidate_steps) if step[0] > reference_end)
                 break
             time = min(reference_next[0], candidate_next[0])
             touched = set()
