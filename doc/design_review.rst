@@ -13,7 +13,8 @@ DR-35 are cases that the correlation study and release 1.2 found. Rows
 DR-P1 to DR-P8 come from the review of release 1.3's plan, rows DR-36 to
 DR-44 from the reviews of its clock gates, each made from the specification
 and the change alone before the change was built, and rows DR-45 to DR-48
-from its builds.
+from its builds. Release 1.3.1 closes the testbench's blind spots DR-38,
+DR-39 and DR-44 with new runs and checks, and changes no design file.
 
 Tests are runs of the top-level testbench, named by the plusarg that selects
 them. Flow runs are sign-off timing at the slow and fast corners and the
@@ -415,15 +416,26 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
      - A fault that weakens an entry gate's write term changes the FIFO's
        contents only when it is full, which no run reaches.
      - minor
-     - None in the design. Listed as a blind spot of the locked testbench.
-     - not covered
+     - None in the design. The ``fifo_reset`` run now goes on to fill the
+       FIFO by holding ``clk_core``, locates the last group kept and the
+       first written after the drop, and checks the gap against the
+       overflow count, the saturation at 255 and the clearing by each
+       reset. It fails on mutant 11 (``~full`` held at 1), which survived
+       the locked testbench and is caught now (R84).
+     - ``+test=fifo_reset`` (R84, R85)
    * - DR-39
      - A ring node read gate held open reloads the read value while the
        answer is shifted out, which shows only if the register changes in
        those few ``clk_ring`` cycles, and no run reads one then.
      - minor
-     - None in the design. Listed as a blind spot of the locked testbench.
-     - not covered
+     - None in the design. The ``ring`` run now ends with reads whose
+       register changes just after the answering node sends its first
+       byte: top STATUS as a round opens and closes, each bank's STATUS as
+       a slot is armed, and THRESHOLD as ``rst_core_n`` resets it. Every
+       node's read gate held open fails it. The top's STATUS part alone
+       does not, because the top's registers hold their read data
+       themselves. No drawn mutant lies in a read gate.
+     - ``+test=ring`` (R85)
    * - DR-40
      - The plan called the tag counter ungated and listed only root gates.
      - minor
@@ -455,9 +467,13 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
        new gates' clocks known.
      - minor
      - None in the design, since both enables clear asynchronously from
-       reset in the RTL. The four-state check offers both requests, held and
-       toggled, across every reset and watches every gated clock.
-     - ``make four-state``
+       reset in the RTL. The four-state check now offers both requests, held
+       and toggled, across every reset, and every gated clock (122 in the
+       RTL and in the netlists) must be known by the fourth edge of its
+       clock. It fails on a gate enable that depends on a request without a
+       reset. Its samples reach only the port register, since no round is
+       open.
+     - ``make four-state`` (R87)
    * - DR-45
      - The gated top's smaller content left an 18.24 um channel at 1.6:1,
        under the 18.51 um that the south ports need (R75).

@@ -92,7 +92,8 @@ write reaches the read side through the pointer synchronizer within three
 ``clk_core`` cycles (21.4 ns), in which at most three more groups are
 written. At most four entries are therefore in use, and the eight entries
 cannot fill in operation. An overflow is still counted, and the count is read
-over the ring.
+over the ring. The interface specification (Time base) states what an
+overflow does, and the testbench fills the FIFO by holding ``clk_core``.
 
 Either reset clears both pointers, because each side takes ``rst_smp_n`` and
 ``rst_core_n`` through a synchronizer of its own. A reset of one side can
@@ -910,8 +911,9 @@ Between rounds every clock keeps running, but only these toggle:
 - the ring nodes on ``clk_ring``,
 - the fabric port's control flops on ``clk_fab``.
 
-The overflow count keeps its clock, because no run of the testbench fills
-the FIFO, so a fault in a gate of its own would not show.
+The overflow count keeps its clock, because release 1.3's testbench did not
+fill the FIFO, so a fault in a gate of its own would not have shown. From
+release 1.3.1 the ``fifo_reset`` run fills it (DR-38).
 
 Margins
 ~~~~~~~
