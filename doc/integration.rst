@@ -5,13 +5,16 @@ Bismuth-RSP integration notes
 macro in IHP SG13G2 that contains the four hardened correlator banks
 (``rsp_bank``) and the four profile SRAMs. You integrate it from the views
 that ``make views`` writes, and you drive its ports as *Bismuth-RSP
-interface* specifies. This edition describes release 1.3 (commit 19f5009),
-which recovers power with clock gates in the banks and at the top and
-leaves the function at every port as release 1.2 has it. Its figures come
-from the working builds of the release commit, R78 for the bank and R81 for
-the top, unless a row names another run. The clean run of the same content,
-R82, writes the views. runs/index.rst gives the commit of each run, and the
-records in runs/ give the reports.
+interface* specifies. This edition describes release 1.3.1 (commit
+179ad51). Its design, constraints and layouts are release 1.3's, which
+recovers power with clock gates in the banks and at the top and leaves the
+function at every port as release 1.2 has it. Release 1.3.1 adds the
+testbench's runs and checks that release 1.3 lacked (see Verification) and
+is signed off on them. The layout figures come from the working builds of
+release 1.3, R78 for the bank and R81 for the top, unless a row names
+another run. The clean run of release 1.3.1, R87, rebuilds both layouts
+byte for byte as those builds and writes the views. runs/index.rst gives
+the commit of each run, and the records in runs/ give the reports.
 
 Views
 -----
@@ -114,7 +117,8 @@ are in build/views/check/.
 Earlier releases
 ----------------
 
-Release 1.3 changes no function. ``make rtl-lockstep`` runs the
+Release 1.3.1 changes no design file of release 1.3, and its layouts and
+views are 1.3's byte for byte. Release 1.3 changes no function. ``make rtl-lockstep`` runs the
 testbench's twelve runs on the RTL of release 1.3 and on that of release
 1.2 and finds every port of the top and of each bank equal in every cycle,
 so software and benches written for 1.2 run unchanged. Both levels are new

@@ -730,3 +730,38 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 377,769 bank, 479,978 top
+   * - R84
+     - rsp_top, rsp_bank 1.3 RTL, extended testbench
+     - 21faa30
+     - function checks with the FIFO overflow part: top mutants 26 of 30
+       (survivor 11 caught), 17 of 20; the verdict failed only on the stale
+       pending row
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R85
+     - rsp_top 1.3 RTL, testbench of release 1.3.1
+     - 179ad51
+     - function checks with the ring reads part: design, bench, coverage
+       (98.1% lines, 97.3% branches) and mutants (26 of 30, 17 of 20) pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R86
+     - rsp_top 1.3 and 1.2 RTL, testbench of release 1.3.1
+     - fb7c182
+     - ``make bench-lockstep`` (each run of 9c577bb's testbench a prefix of
+       the same run now, ``ring`` and ``fifo_reset`` longer) and ``make
+       rtl-lockstep`` (1.2 and 1.3 equal at every port in all twelve runs)
+     -
+     -
+     -
+     -
+     -
+     -
