@@ -22,10 +22,10 @@ each earlier run as a prefix of the same run now:
 Ten runs are equal from start to end, and ``ring`` and ``fifo_reset`` are
 equal up to the end of the earlier run and then go on. So none of the
 twelve runs changed in what it did before, and the new checks are added
-at the ends of two of them. A first try of this check (at 21faa30) failed
-on ``ring`` at the earlier run's last time step, where the simulator had
-stopped part way through a profile read's step at ``$finish``; the
-comparison now leaves that step out (commit fb7c182).
+at the ends of two of them. An earlier try, once the ring part was in
+(179ad51), failed on ``ring`` at the earlier run's last time step, where
+the simulator had stopped part way through a profile read's step at
+``$finish``. The comparison now leaves that step out (commit fb7c182).
 
 The diff of tb/ from 9c577bb to 179ad51 touches 2 of its 3 files:
 tb/rsp_tb.sv gains 444 lines and changes 4, and tb/README.rst gains 38 and
