@@ -765,3 +765,14 @@ corner with the functional constraints; hold is at the fast corner.
      -
      -
      -
+   * - R87
+     - rsp_bank, rsp_top 1.3.1
+     - 179ad51
+     - clean ``make signoff``: bank and top PASS, layouts as R82 byte for
+       byte, every own check and the views pass
+     - +0.513 bank, +0.126 top
+     - 0
+     - +0.053 bank, +0.070 top
+     -
+     - 0
+     - 377,769 bank, 479,978 top
