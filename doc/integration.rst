@@ -21,9 +21,9 @@ Views
 
 ``make views`` writes the views of both levels from the routed layouts and
 from the parasitics that sign-off extracted, into build/views/rsp_top/ and
-build/views/rsp_bank/. The views of release 1.3 are those of the clean run
-R82, which runs ``make views`` and ``make views-check`` on the same content
-as R78 and R81. A level's files are written into a folder
+build/views/rsp_bank/. The views of release 1.3.1 are those of its clean
+run R87, which runs ``make views`` and ``make views-check`` on layouts equal
+byte for byte to R78 and R81, as release 1.3's clean run R82 did. A level's files are written into a folder
 ``LEVEL.new`` and moved into place only when all of them exist, so a view
 folder that you find is complete. The log of each step is kept in its
 logs/ subfolder. Write the views only from a layout that has passed the
@@ -779,15 +779,55 @@ reason, since its idle power fell far less.
 The top's figure counts each bank at the 10.85 mW of the bank's own
 sign-off. The split by class and by unit is in doc/plan.rst, Power.
 
+Verification
+------------
+
+The testbench of release 1.3.1 keeps the twelve runs of release 1.3 and
+adds checks at the end of two of them, since the sign-off allows twelve
+runs. ``make bench-lockstep`` shows each earlier run to be equal, port for
+port, to the start of the same run now (R86).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it adds
+     - Shown to fail on
+   * - ``+test=fifo_reset``
+     - Fills the sample FIFO by holding ``clk_core``, finds the last group
+       kept and the first written after the drop, and checks the tag gap
+       against STATUS bits 15:8, the count's stop at 255 and its clearing
+       by each reset (interface specification, Time base).
+     - mutant 11, ``~full`` held at 1 in the FIFO's write strobe, which
+       release 1.3's testbench let survive (R84)
+   * - ``+test=ring``
+     - Reads top STATUS, each bank's STATUS and THRESHOLD while the
+       register changes just after the answering node sends its first
+       byte, and checks the value from before the change (interface
+       specification, Register ring).
+     - every ring node's read gate held open (R85)
+   * - ``make four-state``
+     - Offers ``prf_valid`` and ``smp_valid`` across every reset and checks
+       that all 122 gated clocks are known by the fourth edge of their
+       clock.
+     - a gate enable that depends on a request without reset, in the RTL
+       and in the netlist
+
+Both new runs pass on release 1.2's RTL with every port equal to 1.3's
+(``make rtl-lockstep``, R86). The sign-off's mutants check catches 26 of 30
+mutants and 17 of 20 in control logic at the top, and coverage is 98.1% of
+lines and 97.3% of branches (R85). Survivor 20 (``~rst_n`` inverted in the
+top registers' gate enable) changes only power, but its proof stays
+undecided within the check's time limit, and tb/README.rst lists it with
+the other survivors.
+
 Open items
 ----------
 
-``rsp_bank`` gives SIGNOFF PASS on R78. ``rsp_top`` passes 29 of sign-off's
-checks on R81 and stays open on one, the mutant bar, which signoff/pending
-lists with its cause. Every one of the project's own checks that ran on
-R81 passes, and the flat skew passes its 0.6 ns limit but misses the
-project's aim. Check the Status section of README.rst for the commit and
-for the clean run R82.
+Release 1.3.1 gives SIGNOFF PASS at both levels (R87) and under the release
+bars (R88). Every one of the project's own checks passes on its layouts,
+and the flat skew passes its 0.6 ns limit but misses the project's aim.
+Check the Status section of README.rst for the commit.
 
 .. list-table::
    :header-rows: 1
@@ -795,15 +835,6 @@ for the clean run R82.
    * - Item
      - Figure
      - Note
-   * - the top's mutant bar
-     - 25 of 30 caught against a bar of 26 (sign-off, R81)
-     - Listed in signoff/pending. Survivor 11 (``~full`` stuck at 1 in the
-       FIFO's write strobe) shows only once the FIFO is full, which no run
-       of the locked testbench reaches. Survivor 20 (``~rst_n`` inverted in
-       the top registers' gate enable) changes no output, but its
-       equivalence proof ends undecided within the time limit. Neither lies
-       in logic that release 1.3 added, and the locked testbench cannot
-       take a better test at a release.
    * - the flat ``clk_core`` skew
      - 0.515 ns at slow against the 0.5 ns aim, 0.247 ns at fast
        (make clock-skew, R81)
@@ -819,3 +850,10 @@ for the clean run R82.
    * - offset between the ``clk_core`` and ``clk_fab`` ports
      - not measured
      - Time the crossing flat with your trees in place (see Clocks).
+   * - known limits of the new checks
+     - listed, not closed
+     - The four-state check's samples reach only the port register, since
+       no round is open during its resets. The ``ring`` reads show a held
+       read gate of the top's node only through THRESHOLD under
+       ``rst_core_n``, and a fault in one node alone was not simulated.
+       Four mutants of the top survive (tb/README.rst, Mutants).

@@ -776,3 +776,13 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 377,769 bank, 479,978 top
+   * - R88
+     - rsp_bank, rsp_top 1.3.1
+     - 179ad51
+     - ``signoff run --release``: bank and top PASS
+     - +0.513 bank, +0.126 top
+     - 0
+     - +0.053 bank, +0.070 top
+     -
+     - 0
+     - 377,769 bank, 479,978 top
