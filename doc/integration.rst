@@ -122,7 +122,8 @@ views are 1.3's byte for byte. Release 1.3 changes no function. ``make rtl-locks
 testbench's twelve runs on the RTL of release 1.3 and on that of release
 1.2 and finds every port of the top and of each bank equal in every cycle,
 so software and benches written for 1.2 run unchanged. Both levels are new
-layouts, and the views of 1.3 replace those of 1.2 as a whole.
+layouts, and the views of 1.3 replace those of 1.2 as a whole. The commit,
+sign-off and figures of every release are listed in doc/releases.rst.
 
 The bank is new in 1.3. It carries its own clock gates (see Power), was
 built on each corner's fitted parasitics (run R74), and its die is smaller.
