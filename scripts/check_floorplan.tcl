@@ -473,10 +473,13 @@ if {$record_file ne ""} {
 
 set plain 0
 set unchained 0
+set spares 0
 set example ""
 foreach cell $cells {
   set master [$cell getMaster]
-  if {[scan_flop $master]} {
+  if {[string match spare_* [$cell getName]]} {
+    incr spares
+  } elseif {[scan_flop $master]} {
     if {![dict exists $on_chain [$cell getName]]} {
       incr unchained
       if {$example eq ""} {
@@ -488,7 +491,7 @@ foreach cell $cells {
   }
 }
 report scan_flops [expr {$plain == 0 && $unchained == 0 && [dict size $on_chain] > 0}] \
-  "[dict size $on_chain] flops on chains, $unchained scan flops off them $example, $plain flops without scan"
+  "[dict size $on_chain] flops on chains, $unchained scan flops off them $example, $plain flops without scan, $spares spare cells left off"
 
 # Summarize
 if {$failures} {

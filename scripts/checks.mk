@@ -138,10 +138,53 @@ utilization:
 utilization-run:
 	$(call check_run,scripts/utilization.tcl)
 
+# Spare cell report of both routed levels
+CHECK_SPARE_ENV = REPOSITORY_DIR=$(CURDIR) BANK_CONFIG=flow/rsp_bank/config.mk TOP_CONFIG=flow/rsp_top/config.mk \
+  BANK_LIMITS=signoff/rsp_bank.limits.toml TOP_LIMITS=signoff/rsp_top.limits.toml
+CHECK_SPARE_INPUTS = scripts/spare_report.tcl flow/spare/group.tcl flow/rsp_bank/config.mk flow/rsp_top/config.mk
+spare-report:
+	$(call check_stage,spare-report,scripts/spare_report.tcl,$(wildcard $(CHECK_SPARE_INPUTS) $(CHECK_BANK_DEF) $(CHECK_TOP_DEF) $(CHECK_BANK_LEFS) $(CHECK_TOP_LEFS)))
+
+spare-report-run:
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_ENV) $(CHECK_SPARE_ENV) SPARE_LEVELS="rsp_bank rsp_top" BANK_SPARE_DEF=$(CHECK_BANK_DEF) TOP_SPARE_DEF=$(CHECK_TOP_DEF) \
+	  tclsh scripts/spare_report.tcl 2>&1 | tee $(CHECK_DIR)/spare_report.log
+	python3 scripts/spare_picture.py $(CHECK_BANK_DEF) runs/rsp_bank_spares.png --lef $(CHECK_SRAM_DIR)/lef/$(CHECK_BANK_SRAM).lef
+	python3 scripts/spare_picture.py $(CHECK_TOP_DEF) runs/rsp_top_spares.png \
+	  --lef $(CHECK_SRAM_DIR)/lef/$(CHECK_PROFILE_SRAM).lef --lef $(CHECK_BANK_ABSTRACT)
+
+# Driver of each bank's clock pin on the routed top
+clock-entry:
+	$(call check_stage,clock-entry,scripts/clock_entry.tcl,$(wildcard $(CHECK_TOP_DEF) $(CHECK_TOP_LEFS)))
+
+clock-entry-run:
+	@mkdir -p $(CHECK_DIR)
+	@LEVEL_DEF=$(CHECK_TOP_DEF) LEVEL_LEFS="$(CHECK_TOP_LEFS)" openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit \
+	  scripts/clock_entry.tcl 2>&1 | grep -v "^\[INFO" | tee $(CHECK_DIR)/clock_entry.log
+
+# The bank's report on its globally placed DEF, where CI ends
+spare-report-bank: place-global-bank
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_ENV) $(CHECK_SPARE_ENV) SPARE_LEVELS=rsp_bank BANK_SPARE_DEF=$(CHECK_BANK_GLOBAL) \
+	  tclsh scripts/spare_report.tcl 2>&1 | tee $(CHECK_DIR)/spare_report_bank.log
+	@grep -q "^CHECK spare PASS" $(CHECK_DIR)/spare_report_bank.log
+
+# The report must fail on a bank with one spare cell moved and another removed
+CHECK_SPARE_BAD := $(CHECK_DIR)/spare_bad
+spare-report-bad: place-global-bank
+	@rm -rf $(CHECK_SPARE_BAD)
+	@mkdir -p $(CHECK_SPARE_BAD)
+	python3 scripts/spare_bad_def.py $(CHECK_BANK_GLOBAL) $(CHECK_SPARE_BAD)/bad.def
+	@$(CHECK_ENV) $(CHECK_SPARE_ENV) SPARE_LEVELS=rsp_bank BANK_SPARE_DEF=$(CHECK_SPARE_BAD)/bad.def \
+	  tclsh scripts/spare_report.tcl > $(CHECK_SPARE_BAD)/report.log 2>&1 || true
+	@grep -E "^CHECK|is missing|planned at" $(CHECK_SPARE_BAD)/report.log
+	@grep -q "^CHECK spare FAIL rsp_bank has 39 of 39 groups, 1 cells missing, 1 moved" $(CHECK_SPARE_BAD)/report.log
+	@echo "spare-report-bad: the report fails on the moved and the removed cell, as it must"
+
 # Every check, each run to its verdict even after an earlier one fails
 checks:
 	@failed=""; \
-	for check in flat-timing clock-skew hold-buffers utilization; do \
+	for check in flat-timing clock-skew hold-buffers utilization spare-report clock-entry; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	echo "checks: failed:$${failed:- none}"; \

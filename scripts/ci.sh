@@ -33,6 +33,8 @@ check signoff-bank signoff run signoff/rsp_bank.toml --only lock,design --out bu
 check place-bank make ci-bank
 check equiv-bank make equiv-bank
 check floorplan-bank make check-floorplan-bank
+check spare-bank make spare-report-bank
+check spare-bad make spare-report-bad
 check early-bank make early-bank
 check abstract-bank make abstract-bank
 check early-top make early-top

@@ -23,7 +23,8 @@ proc measure_clock_pins {} {
   array set levels {}
 
   # Count register clock pins that no clock reaches
-  # The SRAMs' BIST clocks are tied off in operation, so they are left out.
+  # The SRAMs' BIST clocks are tied off in operation, and the spare flops' clocks are tied
+  # until an ECO uses them, so both are left out.
   set clocked {}
   foreach clock [all_clocks] {
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -31,13 +32,33 @@ proc measure_clock_pins {} {
     }
   }
   set unclocked {}
+  set spares 0
   foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
-    if {![dict exists $clocked $name] && ![string match *BIST_CLK $name]} {
+    if {[string match *spare_g*_flop/CLK $name]} {
+      incr spares
+    } elseif {![dict exists $clocked $name] && ![string match *BIST_CLK $name]} {
       lappend unclocked $name
     }
   }
   puts "figure unclocked_pins [llength $unclocked]"
+  puts "skew: $corner: $spares spare flops with their clock pins tied"
+
+  # Compare each profile SRAM's clock pin with the registers that capture its read data
+  foreach sram [get_cells -quiet u_profile.g_memory*.u_sram.u_macro] {
+    set name [get_full_name $sram]
+    set captures {}
+    foreach pin [get_pins -quiet [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat]] {
+      foreach clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK] {
+        lappend captures [get_property $clock_pin arrival_max_rise]
+      }
+    }
+    if {![llength $captures]} continue
+    set mean [expr {[tcl::mathop::+ {*}$captures] / [llength $captures]}]
+    set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    puts [format "skew: %s: %s clock pin %.3f ns, its %d capturing registers %.3f ns on average, %+.3f ns" \
+      $corner $name $arrival [llength $captures] $mean [expr {$arrival - $mean}]]
+  }
   foreach name [lrange $unclocked 0 4] {
     puts "skew: $corner: no clock reaches $name"
   }

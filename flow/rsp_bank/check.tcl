@@ -9,7 +9,23 @@ read_sdc $::env(REPOSITORY_DIR)/constraints/rsp_bank.sdc
 set failures 0
 
 # Report gaps in the constraints
-check_setup -verbose
+# The spare flops have their clock pins tied, so clock gaps are counted without them.
+check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints -loops -generated_clocks
+set unclocked 0
+set spare_flops 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin clocks] ne ""} continue
+  if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    incr spare_flops
+  } else {
+    puts "check: unclocked [get_full_name $pin]"
+    incr unclocked
+  }
+}
+if {$unclocked} {
+  puts "Warning: There are $unclocked unclocked register/latch pins."
+}
+puts "check: $spare_flops spare flop clock pins tied, as planned"
 
 # Check each SRAM: fixed, inside the core, on the site grid, mirrored, apart
 set block [ord::get_db_block]

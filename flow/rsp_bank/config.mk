@@ -39,6 +39,11 @@ export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACEMENT_TCL = $(BANK_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 4 4
 export TAPCELL_TCL = $(BANK_FLOW_DIR)/tapcell.tcl
+# Spare cell groups on a staggered lattice of 6 rows, 7 and 6 groups long (doc/plan.rst, Spare cells)
+export SPARE_ROWS = 6
+export SPARE_COLUMNS = 7
+export SPARE_FLOP_CELL = sg13g2_sdfrbpq_1
+export SPARE_PIN_KEEPOUT = 30
 export PDN_TCL = $(BANK_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -77,8 +77,12 @@ while {$level > 1} {
 set added_area [expr {$tie_area + ($ports + $enable_buffers) * [bank_master_area sg13g2_buf_4] \
   + 4 * [bank_master_area sg13g2_and2_1] + 4 * [bank_master_area sg13g2_dllrq_1]}]
 
+# Add the spare cell groups, which the utilization counts
+source $::env(REPOSITORY_DIR)/flow/spare/group.tcl
+set spare_area [expr {[spare_group_count] * [spare_group_area]}]
+
 # Core and die
-set core_area [expr {($cell_area + $added_area + $sram_area) / $utilization}]
+set core_area [expr {($cell_area + $added_area + $spare_area + $sram_area) / $utilization}]
 set site_master [[$db findMaster sg13g2_inv_1] getSite]
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
@@ -87,8 +91,8 @@ set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_widt
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
-puts [format "floorplan: %d flops, cells %.0f um2 with scan, added %.0f um2, SRAMs %.0f um2" \
-  $flops $cell_area $added_area $sram_area]
+puts [format "floorplan: %d flops, cells %.0f um2 with scan, added %.0f um2, spares %.0f um2, SRAMs %.0f um2" \
+  $flops $cell_area $added_area $spare_area $sram_area]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]

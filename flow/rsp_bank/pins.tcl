@@ -1,14 +1,16 @@
 # Bank pin placement
 
 # The ports are centered on the north edge, one block per interface, with
-# the clocks and resets in the middle so that the tree's root starts near
-# the center. Each block is spread at 1.68 um (four Metal4 tracks) a pin.
+# the clocks and resets next to the broadcast block. There the tree's root
+# starts near the center, and in the eastern banks the clock pin lies in the
+# gap between the top's profile SRAM columns, where its driver can stand
+# beside it. Each block is spread at 1.68 um (four Metal4 tracks) a pin.
 set pitch 1.68
 set gap 10.0
 set interfaces {
   broadcast {bc_valid bc_group[*] bc_data[*]}
-  slot {slot_valid slot_data[*] slot_cancel slot_abort slot_ready end_valid end_status[*]}
   clocks {clk_core rst_core_n clk_ring rst_ring_n}
+  slot {slot_valid slot_data[*] slot_cancel slot_abort slot_ready end_valid end_status[*]}
   window {win_request win_ready win_valid win_tap[*] win_i[*] win_q[*]}
   ring {ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]}
   scan {scan_en scan_mode scan_in[*] scan_out[*]}

@@ -53,6 +53,15 @@ export PROFILE_EAST_GAP = 20
 # reach the band vertically between the SRAMs, which block Metal2 to Metal4.
 export PROFILE_COLUMN_GAP = 200
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
+# Rows stay in the SRAM column gap this far from each bank edge, for the drivers of the
+# eastern banks' clock pins (doc/plan.rst, Clock entry).
+export CLOCK_ENTRY_STRIP = 50
+export BANK_EDGE_HALO = 6
+# Spare cell groups on a staggered lattice of 4 rows, 10 and 9 groups long (doc/plan.rst, Spare cells)
+export SPARE_ROWS = 4
+export SPARE_COLUMNS = 10
+export SPARE_FLOP_CELL = sg13g2_sdfrbpq_1
+export SPARE_PIN_KEEPOUT = 30
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
@@ -107,6 +116,9 @@ export MAX_ROUTING_LAYER = Metal5
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -apply_ndr none -no_timing
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+# Each profile SRAM's clock pin moves up its branch to the arrival of its capturing registers.
+export PROFILE_SRAM_PATTERN = RM_IHPSG13_1P_256x64*
+export PROFILE_SRAM_CLOCK_PIN = A_CLK
 export HOLD_SLACK_MARGIN = 0.1
 # The placement estimate reads near-critical data paths at most this much shorter than
 # sign-off, in 99 of 100 cases (doc/plan.rst, Parasitics).

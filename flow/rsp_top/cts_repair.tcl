@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
+# Bring the profile SRAMs' clock pins to their capturing registers
+source [file join [file dirname [info script]] sram_clock.tcl]
+
 # Balance the banks and gated branches against the top's registers
 set ::env(CLOCK_BALANCE_STAGE) tree
 source [file join [file dirname [info script]] clock_balance.tcl]

@@ -80,7 +80,11 @@ while {$level > 1} {
 set chains $::env(SCAN_CHAINS)
 set added_area [expr {$tie_area + ($ports + $enable_buffers) * [top_master_area sg13g2_buf_4] \
   + $chains * [top_master_area sg13g2_and2_1] + 2 * $chains * [top_master_area sg13g2_dllrq_1]}]
-set content [expr {$cell_area + $added_area + $sram_area}]
+
+# Add the spare cell groups, which the utilization counts
+source [file join [file dirname [info script]] .. spare group.tcl]
+set spare_area [expr {[spare_group_count] * [spare_group_area]}]
+set content [expr {$cell_area + $added_area + $spare_area + $sram_area}]
 
 # Size the core on the site grid
 # The width is rounded up to a site and the height down to a row, so that the
@@ -137,8 +141,8 @@ if {$channel < $channel_least} {
   puts [format "outline: width set by the channel that the south ports need, aspect %.3f" \
     [expr {$core_width / $core_height}]]
 }
-puts [format "outline: %d flops, cells %.0f um2 with scan, added %.0f um2, SRAMs %.0f um2, banks %.0f um2" \
-  $flops $cell_area $added_area $sram_area $bank_area]
+puts [format "outline: %d flops, cells %.0f um2 with scan, added %.0f um2, spares %.0f um2, SRAMs %.0f um2, banks %.0f um2" \
+  $flops $cell_area $added_area $spare_area $sram_area $bank_area]
 puts [format "outline: core %.2f x %.2f um at %.1f%%, channel %.2f um for %d south ports (at least %.2f, at most %.2f)" \
   $core_width $core_height $utilization $channel $south_ports $channel_least $::env(CHANNEL_MOST)]
 if {$channel > $::env(CHANNEL_MOST)} {

@@ -85,7 +85,7 @@ proc ::scan_clock_gated {net} {
 # Collect scan flops with domain and walk position
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
