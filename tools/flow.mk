@@ -73,7 +73,7 @@ count-bank: synth-bank
 floorplan-bank: synth-bank
 	$(call content_stage,floorplan-bank,$(BANK_DIR)/floorplan.hash,$(SYNTH_DIR)/rsp_bank.hash $(BANK_NETLIST) $(BANK_SDC) $(BANK_CONFIG) tools/flow.mk \
 	  flow/rsp_bank/floorplan.tcl flow/rsp_bank/scan_swap.tcl flow/scan/swap.tcl flow/rsp_bank/macros.tcl \
-	  flow/rsp_bank/tapcell.tcl flow/rsp_bank/pdn.tcl flow/rsp_bank/tracks.tcl $(BANK_RC),$(call config_section,Floorplan),$(BANK_RESULTS)/2_floorplan.odb $(BANK_DIR)/2_floorplan.def)
+	  flow/rsp_bank/tapcell.tcl flow/spare/group.tcl flow/spare/place.tcl flow/rsp_bank/pdn.tcl flow/rsp_bank/tracks.tcl $(BANK_RC),$(call config_section,Floorplan),$(BANK_RESULTS)/2_floorplan.odb $(BANK_DIR)/2_floorplan.def)
 
 floorplan-bank-run:
 	rm -rf $(BANK_WORK) $(BANK_DIR)/*.def $(BANK_DIR)/place_global.hash $(BANK_DIR)/place_detail.hash

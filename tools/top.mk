@@ -17,7 +17,8 @@ TOP_BANK_VIEWS := $(BANK_ABSTRACT_DIR)/rsp_bank.lef $(BANK_ABSTRACT_DIR)/rsp_ban
 TOP_BANK_LIBS = $(wildcard $(BANK_ABSTRACT_DIR)/rsp_bank_slow.lib $(BANK_ABSTRACT_DIR)/rsp_bank_fast.lib)
 TOP_PLACE_SCRIPTS := outline scan_replace tracks macro_place tapcell pdn pins scan_stitch repair_place report_place stage_def picture \
   layer_rc
-TOP_FLOW_SCRIPTS := $(patsubst %,flow/rsp_top/%.tcl,$(TOP_PLACE_SCRIPTS)) flow/parasitics/set_rc.tcl $(sort $(wildcard flow/scan/*))
+TOP_FLOW_SCRIPTS := $(patsubst %,flow/rsp_top/%.tcl,$(TOP_PLACE_SCRIPTS)) flow/parasitics/set_rc.tcl $(sort $(wildcard flow/scan/*)) \
+  $(sort $(wildcard flow/spare/*))
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(shell command -v laypnr)
@@ -116,7 +117,7 @@ rules-top-run:
 	$(TOP_ENV); python3 flow/parasitics/corner_rules.py $(KIT_RULES) $$RC_SCALE_FAST $(TOP_DIR)/rules/fast.rules
 
 cts-top: place-top rules-top
-	$(call content_stage,cts-top,$(TOP_DIR)/cts.sha256,$(TOP_DIR)/place.sha256 $(TOP_DIR)/rules.sha256 $(TOP_SDC) flow/rsp_top/config.mk tools/top.mk flow/rsp_top/cts_repair.tcl flow/rsp_top/clock_balance.tcl tools/timing_extraction.tcl flow/parasitics/set_rc.tcl flow/rsp_top/layer_rc.tcl flow/rsp_top/report_stage.tcl flow/rsp_top/shift_load.tcl flow/rsp_top/shift_hold.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/4_cts.odb)
+	$(call content_stage,cts-top,$(TOP_DIR)/cts.sha256,$(TOP_DIR)/place.sha256 $(TOP_DIR)/rules.sha256 $(TOP_SDC) flow/rsp_top/config.mk tools/top.mk flow/rsp_top/cts_repair.tcl flow/rsp_top/sram_clock.tcl flow/rsp_top/clock_balance.tcl tools/timing_extraction.tcl flow/parasitics/set_rc.tcl flow/rsp_top/layer_rc.tcl flow/rsp_top/report_stage.tcl flow/rsp_top/shift_load.tcl flow/rsp_top/shift_hold.tcl,threads=$(TOP_THREADS),$(TOP_RESULTS)/4_cts.odb)
 
 cts-top-run:
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
