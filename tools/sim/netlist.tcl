@@ -106,14 +106,20 @@ if {$chains == 0} {
 }
 
 # Check that every scan flop lies on a chain
+# The spare flops stay off the chains until an ECO uses them.
 set scan_flops 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    } else {
+      incr scan_flops
+    }
   }
 }
-puts "netlist: $chained of $scan_flops scan flops on the chains"
+puts "netlist: $chained of $scan_flops scan flops on the chains, $spares spare flops off them"
 if {$chained != $scan_flops} {
   error "[expr {$scan_flops - $chained}] scan flops are on no chain"
 }
