@@ -14,7 +14,9 @@ DR-P1 to DR-P8 come from the review of release 1.3's plan, rows DR-36 to
 DR-44 from the reviews of its clock gates, each made from the specification
 and the change alone before the change was built, and rows DR-45 to DR-48
 from its builds. Release 1.3.1 closes the testbench's blind spots DR-38,
-DR-39 and DR-44 with new runs and checks, and changes no design file.
+DR-39 and DR-44 with new runs and checks, and changes no design file. Rows
+DR-S1 to DR-S4 come from the review of release 1.4's plan for spare cells,
+and rows DR-49 to DR-51 from its builds.
 
 Tests are runs of the top-level testbench, named by the plusarg that selects
 them. Flow runs are sign-off timing at the slow and fast corners and the
@@ -504,3 +506,55 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
      - The routed repair aims at 0.13 ns, the target plus the flow's
        optimism on capture clocks (plan, Parasitics).
      - R81
+   * - DR-S1
+     - A group covers at most a 150 um diamond, so the bank would need about
+       57 groups, 2.8% of its cell area.
+     - serious
+     - About 2% a level and at most 2.5%, every site within 200 um of a
+       group: 39 groups in a bank (2.24% at global placement, farthest site
+       168.5 um) and 38 at the top (1.66% routed, 180.3 um). The outlines
+       are derived with the spares at 52% and 54%, and the dies keep 3,577
+       and 20,285 um2 under their ceilings.
+     - ``make spare-report``, ``make utilization``, sign-off's die goal,
+       R89, R92
+   * - DR-S2
+     - A new flop on a full clock leaf makes it drive 9 loads, and a metal
+       change adds no buffer.
+     - serious
+     - Each group's tap is a clock net with fewer than eight loads, directly
+       within 100 um or through the group's sg13g2_buf_2 up to 300 um. The
+       report lists every tap.
+     - ``make spare-report`` on the routed levels, R92
+   * - DR-S3
+     - Spares made after the measured placement read 51.3% and 53.5%.
+     - minor
+     - The groups are created in the floorplan stage, before global
+       placement and the scan stitch, and the outlines count them.
+     - ``make utilization``, ``make spare-report-bank`` in CI
+   * - DR-S4
+     - A fix at an SRAM pin needs about 0.9 ns of hold, a long route can
+       break an antenna rule, and one tie pair would feed 28 inputs.
+     - minor
+     - Each group holds a sg13g2_dlygate4sd3_1, a sg13g2_antennanp and four
+       ties with at most eight loads each.
+     - spare report by cell type and tie fanout
+   * - DR-49
+     - The spare ties' nets took their cells' names, which a Verilog
+       netlist cannot hold, so sign-off's netlist reader stopped (R90).
+     - serious (flow)
+     - The tie nets end in ``_out``.
+     - R92
+   * - DR-50
+     - With the bank's 20 um halo the pin buffers of the new clock entry
+       stood 30.4 to 42.4 um from their pins (R90).
+     - serious (floorplan)
+     - Rows come within 6 um of the banks' port edges, and the SRAMs keep
+       their 20 um halo as blockages: 16.7 um at every bank (R91).
+     - ``make clock-entry``
+   * - DR-51
+     - A spare flop's clock pin is tied, so the bank's constraint check and
+       the flat skew check counted it as an unclocked register.
+     - minor
+     - Both checks count the spare flops apart, and any other unclocked
+       register still fails them.
+     - ``make ci-bank``, ``make clock-skew``

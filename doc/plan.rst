@@ -1035,6 +1035,58 @@ The first estimate of the top's content was 0.93 of a bank's, which with full
 (799,522 um2 against a bank's 757,851 um2), so 54% fits with a channel under
 40 um.
 
+Clock entry
+~~~~~~~~~~~
+
+Each bank's ``clk_core`` pin is driven by the top's tree through a buffer at
+the pin, whose edge sets the delay of the bank's own tree. Up to release 1.3
+the bank's clocks stood in the middle of its port row. In the eastern banks
+that put the pins under the western column of profile SRAMs, 30 um from its
+edge and with no row nearer than the channel between the SRAM rows, so the
+pin buffers of banks 1 and 3 stood 155 to 163 um away and those banks ended
+0.13 to 0.16 ns late (run R79).
+
+Release 1.4 fixes the pin's place instead. The bank's clocks block now
+stands between the broadcast and slot blocks, 86 um west of its old place,
+so that in the eastern banks ``clk_core`` lies at x = 2,567.5 um, in the
+middle of the 200 um gap between the SRAM columns (2,487.5 to 2,687.5 um).
+The gap stays clear of cells for the eastern banks' buses, except for a
+strip of rows 50 um deep along each bank edge (``CLOCK_ENTRY_STRIP``), and
+the rows come within 6 um of the banks' port edges (``BANK_EDGE_HALO``)
+while the SRAMs keep their 20 um halo as blockages. Every bank's pin buffer
+then stands 16.7 um from its pin, all four sg13g2_buf_8, and the four banks
+need the same delay ahead of them (runs R91, R92).
+
+The other fixes were weighed against the top's data flow and rejected:
+
+- Moving the clocks block to the end of the port edge that faces the centre
+  line, with the western banks mirrored (MY, R180), puts all four pins near
+  x = 1,750 um, which is under the western SRAM column as well. It would
+  also reverse the western banks' port order, so that their window and ring
+  blocks face away from the search and ring head in the band's middle, and
+  their scan pins away from the channel where the chains enter.
+- Moving the profile 2x2 east cannot clear the pins. The columns and their
+  gap already reach the core's east edge within 20 um, and a 2x1 or 1x4
+  arrangement does not fit the band's 408 um height beside the logic.
+
+The bank's ports keep their edge and the order of the broadcast, slot,
+window, ring and scan blocks, and only the clocks (four pins) and the slot
+block move, by 86 um and 17 um. The broadcast and window buses still reach
+the band through the gap and beside the SRAMs as before, the fabric port on
+the east edge and the profile control in the channel between the SRAM rows
+are untouched, and the scan pins keep the east end of the port row, where
+the chains pass between banks. No orientation changes, so the banks' views
+and the floorplan check keep R0 and MX.
+
+The profile SRAMs' clock pins are compared with the registers that capture
+their read data (``u_profile.data``) behind the tree. A pin that arrives
+late by more than its chain's step moves up its own chain to the net of the
+same polarity whose arrival is nearest the registers' mean, and the leaf
+cells left without a load are removed. On the placement estimate of R91 the
+four pins lay within 0.02 ns of the registers, and none moved. The flat
+skew check prints each SRAM's offset from its registers on sign-off's
+extraction.
+
 Pins
 ~~~~
 
@@ -1126,6 +1178,187 @@ crossings below. The hold-buffer script reports the area in these classes.
      - chain hops between partitions and domains, through lockup latches
    * - other
      - every other path
+
+Spare cells
+-----------
+
+From release 1.4 each level carries spare cells, so that a functional fix
+after the base layers are made can be taken in the metal and via layers
+alone, and checked by sign-off's [frozen] check with ``base_layers`` kept.
+
+Group content
+~~~~~~~~~~~~~
+
+A group must build, near any register of its level, one new register bit
+with an enable and about ten gates of logic, and close its hold and antenna
+rules without a new cell. Both levels' placed netlists are all scan flops of
+one type (sg13g2_sdfrbpq_1, 3,553 in a bank and 4,692 at the top), and their
+logic is led by AOI22, inverters, NAND2, OAI21, XNOR2, XOR2 and NOR2. A
+group therefore holds the cells below, all in one row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Serves
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - the new register bit, with reset and scan like every other flop
+   * - sg13g2_inv_1, sg13g2_nand2_1, sg13g2_nor2_1
+     - 2, 1, 1
+     - inversions, decodes and the enable
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1, 1
+     - a hold-or-load term (an enable) in one cell
+   * - sg13g2_xor2_1, sg13g2_xnor2_1
+     - 1, 1
+     - compares and parity
+   * - sg13g2_mux2_1
+     - 1
+     - a select, or the enable as a multiplexer
+   * - sg13g2_buf_2
+     - 1
+     - a buffer, and the clock buffer of a far tap (the bank tree's leaf type)
+   * - sg13g2_dlygate4sd3_1
+     - 1
+     - about 0.9 ns of hold, enough for an SRAM address or data pin
+   * - sg13g2_antennanp
+     - 1
+     - a diode for a long new route
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 2, 2
+     - the gates' tied inputs, eight to a tie cell
+
+A group is 214.1 um2 and 54.2 um long. Its 27 inputs (the flop's five, the
+gates' 21 and the diode) are tied, eight at most to a tie cell because of the
+kit's fanout limit of 8, and the outputs are left open. A fix then takes a
+gate by connecting its inputs to new nets and its output to a load, and
+moves the freed tie loads to the group's other ties. The gates and ties are
+dont_touch. The flop is not, because a dont_touch flop stops the tree
+builder, and its clock and data pins are tied low, so neither the tree
+builder nor the scan stitcher takes it. Instance names start with
+``spare_gNN_``, and the tie nets end in ``_out``.
+
+Placement
+~~~~~~~~~
+
+The groups are created in the floorplan stage, after the rows are cut and
+before the grid, so that global placement, the scan stitch and the
+utilization measurement all see them. Their places come from a staggered
+lattice over the extent of the level's rows: ``SPARE_ROWS`` rows of lattice
+points, the first and last on the extent's edges, with ``SPARE_COLUMNS``
+points in the even rows and one fewer, half a column over, in the odd rows.
+Each point takes the nearest free row stretch within half a pitch, outside
+the keep-outs below and 5 um clear of other groups. A point with no such
+stretch (over a macro) gives its group to the free place farthest from the
+groups placed so far. The keep-outs are:
+
+- a 30 um strip along each die edge that carries pins, because the ports are
+  placed after the groups;
+- 30 um around the pins of each macro edge (the SRAMs' pin edges, and each
+  bank's port edge at the top);
+- the hard placement blockages (the top's SRAM halos and column gap).
+
+The macro halos' soft blockages are not keep-outs, because the cells that
+serve the SRAM pins (ties, hold delays) are legalized into them.
+
+The distance rule is that every standard-cell site lies within 200 um
+(Manhattan) of a group's centre. A point of the lattice covers every site
+within half a column (horizontally) and half a row pitch (vertically), so an
+unclipped lattice bounds the distance by half the column pitch plus half the
+row pitch. With the stagger and the clipping the spare report measures the
+real figure. The budget is about 2% of the standard-cell area, and never
+over 2.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lattice
+     - Groups
+     - Pitch, x and y
+     - Spare area
+     - Share at global placement, routed
+     - Farthest site
+   * - rsp_bank
+     - 6 rows of 7 and 6
+     - 39
+     - 283.6, 171.6 um
+     - 8,349.9 um2
+     - 2.24%, 2.18%
+     - 168.5 um
+   * - rsp_top
+     - 4 rows of 10 and 9
+     - 38
+     - 381.8, 130.8 um
+     - 8,135.8 um2
+     - 1.9%, 1.66%
+     - 180.3 um
+
+In the bank ten lattice points fall on the SRAMs, and their groups go to the
+middle column between the SRAMs and to the channel between the SRAM rows.
+When the halos' soft blockages still counted as keep-outs, no group could
+stand in that channel, and its western end lay 364 um from a group (run
+R89).
+
+Clock taps
+~~~~~~~~~~
+
+A new flop must be clocked without a new cell, and the kit's fanout limit of
+8 holds on clock nets. The tree builder's leaves at both levels hold at most
+eight sinks and most hold three to six, so a group's tap is the nearest clock
+net that a cell drives and that has fewer than eight loads. A flop within
+100 um of its tap joins it directly. A farther flop joins it through the
+group's sg13g2_buf_2, which drives 300 um of wire and a flop within the slew
+limit, so a tap may lie up to 300 um away. In the bank the SRAM rows and
+the upper corners hold few registers, so 12 of its 39 groups tap through
+their buffer, the farthest 274 um away, and one group of the top's 38 does
+(R92). The spare report lists every group's tap, its loads and its
+distance.
+
+Outlines with the spares
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both outline scripts add the groups' area (the lattice's count times
+214.1 um2) to the content before dividing by the target, so the outlines
+are again at exactly 52% and 54%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Content before the spares
+     - Spares
+     - Core
+     - Die
+     - Ceiling, room
+   * - rsp_bank
+     - 750,756 um2
+     - 8,350 um2
+     - 1,701.60 x 858.06 um
+     - 1,721.76 x 880.74 = 1,516,423 um2
+     - 1,520,000, 3,577 um2
+   * - rsp_top
+     - 783,652 um2 and four bank dies
+     - 8,136 um2
+     - 3,471.84 x 2,169.72 um
+     - 3,512.16 x 2,215.08 = 7,779,715 um2
+     - 7,800,000, 20,285 um2
+
+The bank's content is its cells with scan (324,763 um2), what arrives
+before global placement (40,926 um2) and its SRAMs (385,067 um2). The top's
+is 391,763, 19,167 and 372,722 um2. The cell counts compared with the
+specification's estimates are those without the spares (the 663 spare cells
+of a bank and the 646 of the top are listed beside them).
+
+The spare report (``make spare-report``, in ``make signoff``, and ``make
+spare-report-bank`` on the bank's globally placed DEF in CI) fails on a
+group missing or moved from its planned place, an unplanned spare cell, a
+site over 200 um from a group, a share outside 1.5% to 2.5%, a tie over
+eight loads, a group without a tap within 300 um (judged once the tree is
+built), or a die over its ceiling. ``make spare-report-bad`` shows it failing
+on a bank with one spare cell moved and another removed.
 
 ECO 1: threshold floor
 ----------------------
