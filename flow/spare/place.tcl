@@ -34,7 +34,7 @@ foreach group [spare_plan $block $::env(SPARE_PIN_KEEPOUT)] {
   set ties {}
   foreach role {tielo0 tielo1 tiehi0 tiehi1} {
     set tie [dict get $created $role]
-    set net [odb::dbNet_create $block ${prefix}_$role]
+    set net [odb::dbNet_create $block ${prefix}_${role}_out]
     foreach iterm [$tie getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm connect $net
