@@ -1,7 +1,8 @@
 # Antenna diodes at the banks' edges
 
 # The bank's abstract states no antenna areas, so the router cannot see the gates behind its
-# inputs or the gates that its outputs drive. Put a diode beside each of them before routing.
+# inputs or the gates that its outputs drive. Put a diode beside each of them before routing,
+# the clock pins included, whose leaf nets reach them on Metal4.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set diode_master [$db findMaster sg13g2_antennanp]
@@ -18,7 +19,7 @@ foreach bank [$block getInsts] {
   if {[[$bank getMaster] getName] ne "rsp_bank"} continue
   foreach iterm [$bank getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
 
     # Protect the bank's own input gate at its pin
     if {[$iterm isInputSignal]} {
