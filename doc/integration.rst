@@ -216,30 +216,30 @@ Outline and pins
 ----------------
 
 ==================================  =============================  ==========================
-Item                                rsp_top (R81 layout)           rsp_bank (abstract of the
-                                                                   R78 layout)
+Item                                rsp_top (R92 layout)           rsp_bank (abstract of the
+                                                                   R92 layout)
 ==================================  =============================  ==========================
-Die                                 3,494.88 x 2,203.74 um         1,717.92 x 873.18 um
-                                    (7,701,807 um2)                (1,500,053 um2)
-Core                                3,454.56 x 2,158.38 um         1,697.76 x 850.50 um
+Die                                 3,512.16 x 2,215.08 um         1,721.76 x 880.74 um
+                                    (7,779,715 um2)                (1,516,423 um2)
+Core                                3,471.84 x 2,169.72 um         1,701.60 x 858.06 um
 Margin from die to core, x and y    20.16 and 22.68 um             10.08 and 11.34 um
 Signal pins                         286 on the west, east and      205 on the north edge,
                                     south edges, Metal2 to Metal4  Metal4
 Supply pins                         ``VDD``, ``VSS`` on TopMetal2  ``VDD``, ``VSS`` on
                                                                    TopMetal1
 Signal routing inside               Metal2 to Metal5               Metal2 to Metal5
-Placement halo inside               20 um round each bank and      4 um round each phase SRAM
-                                    profile SRAM
+Placement halo inside               20 um round each profile SRAM  4 um round each phase SRAM
+                                    and at the banks' sides, 6 um
+                                    at their port edges
 ==================================  =============================  ==========================
 
-The top's outline is that of R81. It is derived from the top's own content
-at 54% utilization plus the four bank dies, at 1.6:1 where that leaves the
-south ports a wide enough channel. The smaller content of release 1.3 did
-not, so the core is widened to the channel that the south ports need
-(18.51 um, see doc/plan.rst, Top) and lowered to keep 54%, which gives
-1.60:1. ``make utilization`` reads 54.1% after global placement (R81). The
-outline moves a little with the netlist, and the LEF in the views is the
-binding one.
+The top's outline is that of R92. It is derived from the top's own content,
+its spare cells included, at 54% utilization plus the four bank dies, at
+1.6:1 (doc/plan.rst, Spare cells). ``make utilization`` reads 54.2% after
+global placement for the top and 51.9% for the bank (R92). Both dies stay
+under the specification's ceilings, the bank's by 3,577 um2 and the top's
+by 20,285 um2. The outline moves a little with the netlist, and the LEF in
+the views is the binding one.
 
 rsp_top
 ~~~~~~~
@@ -249,26 +249,30 @@ southern row and banks 2 and 3 the northern one, each row from west to
 east, and the northern pair is mirrored (MX) so that every bank's pins face
 the central band.
 
-.. table:: Placement of the banks in R81 (lower left corner of each die, um)
+.. table:: Placement of the banks in R92 (lower left corner of each die, um)
 
    ====================  ========  ========  ===========
    Instance              x         y         Orientation
    ====================  ========  ========  ===========
    ``g_bank[0].u_bank``  20.16     22.68     N
-   ``g_bank[1].u_bank``  1,756.80  22.68     N
-   ``g_bank[2].u_bank``  20.16     1,307.88  MX
-   ``g_bank[3].u_bank``  1,756.80  1,307.88  MX
+   ``g_bank[1].u_bank``  1,770.24  22.68     N
+   ``g_bank[2].u_bank``  20.16     1,311.66  MX
+   ``g_bank[3].u_bank``  1,770.24  1,311.66  MX
    ====================  ========  ========  ===========
 
-The band is therefore 412.02 um high (y = 895.86 to 1,307.88 um) and the
-channel between the bank columns is 18.72 um wide (x = 1,738.08 to
-1,756.80 um). The band holds the top's logic and, in its eastern half, the
-four profile SRAMs in a 2x2 with columns at x = 1,685.76 and 2,670.24 um.
-The bank halos cover the channel, so no cell is placed in it and it carries
-only the south ports' wires.
+The band is therefore 408.24 um high (y = 903.42 to 1,311.66 um) and the
+channel between the bank columns is 28.32 um wide (x = 1,741.92 to
+1,770.24 um). The band holds the top's logic and, in its eastern half, the
+four profile SRAMs in a 2x2 with columns at x = 1,703.04 and 2,687.52 um.
+The gap between the SRAM columns (x = 2,487.52 to 2,687.52 um) is kept
+clear of cells for the eastern banks' buses, except for 50 um strips along
+the bank edges. There the drivers of banks 1 and 3's ``clk_core`` pins
+stand, 16.7 um from the pins, as the drivers of banks 0 and 2 do in the
+band's western half. The bank halos cover the channel, so no cell is placed
+in it and it carries only the south ports' wires.
 
 =====  ======================================  =====  =================  ===========================
-Edge   Ports                                   Count  Layer              Pin centres in R81
+Edge   Ports                                   Count  Layer              Pin centres in R81 (R92 alike)
 =====  ======================================  =====  =================  ===========================
 west   ``smp_*``, ``clk_smp``, ``rst_smp_n``   51     Metal3             y = 918.96 to 1,018.92 um
 east   ``cmd_*``, ``res_*``, ``prf_*``,        181    Metal3             y = 919.38 to 1,272.18 um
@@ -296,14 +300,56 @@ rsp_bank
 ~~~~~~~~
 
 Every bank pin is 0.20 x 0.72 um on Metal4 at the north edge, with centres
-from x = 661.92 to 1,055.52 um. The pins are grouped by interface, from west
-to east the broadcast, the slot ports, the clocks and resets, the window
+from x = 663.84 to 1,057.44 um. The pins are grouped by interface, from west
+to east the broadcast, the clocks and resets, the slot ports, the window
 bus, the ring and scan. Inside a group they stand at least 0.96 um (two
 Metal4 tracks) apart, and the groups are separated by gaps of 10 um or
-more. The clocks sit near the middle of the edge (``clk_core`` at
-x = 883.68 um, ``clk_ring`` at 884.64 um), where the tree's root starts.
+more. From release 1.4 the clocks follow the broadcast block (``clk_core``
+at x = 797.28 um, ``clk_ring`` at 796.32 um), so that in the eastern banks
+they lie in the gap between the top's SRAM columns. Up to release 1.3 they
+stood in the middle of the edge (``clk_core`` at x = 883.68 um).
 The abstract obstructs Metal1 to TopMetal1 and leaves TopMetal2 free, which
 the top's straps cross.
+
+Spare cells
+-----------
+
+From release 1.4 both levels carry spare cells for a fix in the metal and
+via layers alone. Each group stands in one row and holds one
+sg13g2_sdfrbpq_1, two sg13g2_inv_1, one each of sg13g2_nand2_1,
+sg13g2_nor2_1, sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_xor2_1,
+sg13g2_xnor2_1, sg13g2_mux2_1, sg13g2_buf_2, sg13g2_dlygate4sd3_1 and
+sg13g2_antennanp, and two sg13g2_tielo and two sg13g2_tiehi (214.1 um2).
+Every input is tied, at most eight to a tie cell, and every output is open.
+The instances are named ``spare_gNN_ROLE`` and the tie nets
+``spare_gNN_ROLE_out``, so an ECO finds them by name and sign-off's
+[frozen] check can list them under ``except``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells, area
+     - Share of the standard-cell area, routed
+     - Farthest site from a group
+   * - rsp_bank
+     - 39
+     - 663, 8,349.9 um2
+     - 2.18%
+     - 168.5 um
+   * - rsp_top
+     - 38
+     - 646, 8,135.8 um2
+     - 1.66%
+     - 180.3 um
+
+``make spare-report`` lists every group's place, its cells and its clock
+tap: the nearest clock net with fewer than eight loads, which a new flop
+joins directly within 100 um or through the group's sg13g2_buf_2 up to
+300 um away. The spare flops have their clock pins tied, so timing tools
+report them as unclocked registers. They hold no state that a port can
+see, and they are on no scan chain.
 
 Power grid
 ----------
