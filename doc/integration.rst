@@ -5,16 +5,15 @@ Bismuth-RSP integration notes
 macro in IHP SG13G2 that contains the four hardened correlator banks
 (``rsp_bank``) and the four profile SRAMs. You integrate it from the views
 that ``make views`` writes, and you drive its ports as *Bismuth-RSP
-interface* specifies. This edition describes release 1.3.1 (commit
-179ad51). Its design, constraints and layouts are release 1.3's, which
-recovers power with clock gates in the banks and at the top and leaves the
-function at every port as release 1.2 has it. Release 1.3.1 adds the
-testbench's runs and checks that release 1.3 lacked (see Verification) and
-is signed off on them. The layout figures come from the working builds of
-release 1.3, R78 for the bank and R81 for the top, unless a row names
-another run. The clean run of release 1.3.1, R87, rebuilds both layouts
-byte for byte as those builds and writes the views. runs/index.rst gives
-the commit of each run, and the records in runs/ give the reports.
+interface* specifies. This edition describes release 1.4. Its RTL and testbench are release
+1.3.1's, and both levels are laid out again with spare cell groups (see
+Spare cells) and with the banks' clock pins moved beside the broadcast
+block, so that the eastern banks' pins lie in the gap between the profile
+SRAM columns (see Outline and pins). The layout figures come from the
+candidate build R92 and its rebuild R93 unless a row names another run.
+runs/index.rst gives the commit of each run, and the records in runs/ give
+the reports. Sections that quote release 1.3's layouts (R78, R81) say so,
+and the function at every port is release 1.3.1's.
 
 Views
 -----
@@ -871,10 +870,12 @@ the other survivors.
 Open items
 ----------
 
-Release 1.3.1 gives SIGNOFF PASS at both levels (R87) and under the release
-bars (R88). Every one of the project's own checks passes on its layouts,
-and the flat skew passes its 0.6 ns limit but misses the project's aim.
-Check the Status section of README.rst for the commit.
+Release 1.4 is signed off once its clean run and release bars pass (check
+the Status section of README.rst for the commit and the runs). Its
+candidate R92 met every target of the release, and the flat ``clk_core``
+skew (0.352 ns at slow, 0.158 ns at fast) is now inside the project's
+0.5 ns aim, so signoff/pending is empty. The items below stay open from
+earlier releases.
 
 .. list-table::
    :header-rows: 1
@@ -882,14 +883,11 @@ Check the Status section of README.rst for the commit.
    * - Item
      - Figure
      - Note
-   * - the flat ``clk_core`` skew
-     - 0.515 ns at slow against the 0.5 ns aim, 0.247 ns at fast
-       (make clock-skew, R81)
-     - Listed in signoff/pending. Inside the 0.6 ns limit. Banks 1 and 3
-       end 0.13 ns after banks 0 and 2 because their pin buffers stand
-       160 um away, beside the profile SRAMs, and the profile control's
-       branch ends at 3.180 ns. R80 reached 0.487 ns, with setup at
-       +0.091 ns, under the +0.10 ns target.
+   * - the spare cells' use
+     - not yet exercised
+     - No metal-only change has used the groups yet. The spare report
+       shows that each group has its cells, place and clock tap, which is
+       what such a change needs.
    * - the test-mode capture
      - not timed
      - A capture with ``scan_mode`` high and ``scan_en`` low is timed by

@@ -786,3 +786,43 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 377,769 bank, 479,978 top
+   * - R89
+     - rsp_bank 1.4
+     - e27c28e (working tree)
+     - spare groups through routing: 364 um before the soft-blockage fix, then 168.5 um, 2.24%
+     - +0.456 bank (flow)
+     - 0
+     - +0.052 bank (flow)
+     -
+     -
+     - 1,516,423 die
+   * - R90
+     - rsp_top 1.4
+     - e27c28e (working tree)
+     - routed; clock pin drivers 30.4 to 42.4 um; bank sign-off stopped at the netlist (DR-49)
+     - +0.236 (flow)
+     - 0
+     - +0.105 (flow)
+     -
+     -
+     - 7,779,715 die
+   * - R91
+     - rsp_top 1.4
+     - e27c28e (working tree)
+     - routed with a 6 um bank-edge halo; drivers 16.7 um
+     - +0.291 (flow)
+     - 0
+     - +0.095 (flow)
+     -
+     -
+     - 7,779,715 die
+   * - R92
+     - rsp_bank, rsp_top 1.4
+     - f4931e6 (working tree)
+     - sign-off: bank PASS, top FAIL on one antenna rule; every own check passes
+     - +0.478 bank, +0.307 top
+     - 0
+     - +0.049 bank, +0.095 top
+     -
+     - 0
+     - 383,530 bank, 488,975 top
