@@ -5,39 +5,39 @@ rsp_bank,bench_lanes,16
 rsp_bank,bench_load_end_ns,57031
 rsp_bank,bench_load_start_ns,53097
 rsp_bank,bench_slot_latency_cycles,586
-rsp_bank,cell_area_um2,377769
-rsp_bank,core_area_um2,1.44394e+06
-rsp_bank,die_area_um2,1.50005e+06
+rsp_bank,cell_area_um2,383530
+rsp_bank,core_area_um2,1.46007e+06
+rsp_bank,die_area_um2,1.51642e+06
 rsp_bank,excepted_endpoints,1400
 rsp_bank,exceptions,10
-rsp_bank,hold_slack_ns,0.052591
+rsp_bank,hold_slack_ns,0.048929
 rsp_bank,max_delays_ns,7.1428
 rsp_bank,period_ns,7.1428
-rsp_bank,power_mw,10.8534
-rsp_bank,setup_slack_ns,0.513055
+rsp_bank,power_mw,10.7152
+rsp_bank,setup_slack_ns,0.477535
 rsp_bank,synth_cells,15005
 rsp_bank,timed_endpoints,15542
-rsp_bank,wire_length_um,966332
+rsp_bank,wire_length_um,975353
 rsp_top,bench_idle_end_ns,185287
 rsp_top,bench_idle_start_ns,164287
 rsp_top,bench_lanes,16
 rsp_top,bench_load_end_ns,57031
 rsp_top,bench_load_start_ns,53097
 rsp_top,bench_slot_latency_cycles,586
-rsp_top,cell_area_um2,479978
-rsp_top,core_area_um2,1.26665e+06
-rsp_top,die_area_um2,7.70181e+06
+rsp_top,cell_area_um2,488988
+rsp_top,core_area_um2,1.36485e+06
+rsp_top,die_area_um2,7.77972e+06
 rsp_top,excepted_endpoints,713
 rsp_top,exceptions,22
-rsp_top,hold_slack_ns,0.069707
+rsp_top,hold_slack_ns,0.093151
 rsp_top,max_delays_ns,7.1428
 rsp_top,period_ns,7.1428
-rsp_top,power_mw,62.2656
-rsp_top,setup_slack_ns,0.125525
+rsp_top,power_mw,61.532
+rsp_top,setup_slack_ns,0.309635
 rsp_top,slot_latency_margin,84
-rsp_top,synth_cells,15400
+rsp_top,synth_cells,15428
 rsp_top,timed_endpoints,22194
-rsp_top,wire_length_um,2.93975e+06
+rsp_top,wire_length_um,2.88325e+06
 rsp_top_eco1,bench_idle_end_ns,185287
 rsp_top_eco1,bench_idle_start_ns,164287
 rsp_top_eco1,bench_lanes,16
