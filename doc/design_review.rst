@@ -16,7 +16,7 @@ and the change alone before the change was built, and rows DR-45 to DR-48
 from its builds. Release 1.3.1 closes the testbench's blind spots DR-38,
 DR-39 and DR-44 with new runs and checks, and changes no design file. Rows
 DR-S1 to DR-S4 come from the review of release 1.4's plan for spare cells,
-and rows DR-49 to DR-51 from its builds.
+and rows DR-49 to DR-52 from its builds.
 
 Tests are runs of the top-level testbench, named by the plusarg that selects
 them. Flow runs are sign-off timing at the slow and fast corners and the
@@ -558,3 +558,10 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
      - Both checks count the spare flops apart, and any other unclocked
        register still fails them.
      - ``make ci-bank``, ``make clock-skew``
+   * - DR-52
+     - The antenna diodes at the bank clock pins are a second load on the
+       pin's net, so the routed balance could not bypass the buffers ahead
+       of a late bank, and the flat skew at slow rose to 0.575 ns (R93).
+     - serious (skew aim)
+     - The balance counts a chain's loads without the diodes.
+     - R96

@@ -12,6 +12,11 @@ commit, its sign-off, its measured figures and what it closed and left open.
      - Clean run
      - Release bars
      - Sign-off
+   * - 1.4
+     - 450fd4d
+     - R94
+     - R95
+     - see the Status section of README.rst
    * - 1.3.1
      - 179ad51
      - R87
@@ -38,6 +43,27 @@ commit, its sign-off, its measured figures and what it closed and left open.
      - R54
      - R55
      - PASS (R54, R55)
+
+Release 1.4
+-----------
+
+Release 1.4 lays both levels out again on release 1.3.1's RTL and
+testbench, with spare cell groups at both levels (39 in a bank, 38 at the
+top) and the banks' clock pins moved beside the broadcast block, into the
+gap between the profile SRAM columns, where their drivers stand 16.7 um
+away. The outlines are derived again with the spares at 52% and 54%: the
+bank's die is 1,721.76 x 880.74 um and the top's 3,512.16 x 2,215.08 um.
+
+The candidate R92 met every target of the release. Its top failed one
+antenna rule at bank 2's ``clk_ring`` pin, and R93 rebuilt the top with
+diodes at the banks' clock pins and signed off both levels with
+``--record`` (bank setup +0.478 ns and hold +0.049 ns, top setup +0.310 ns
+and hold +0.093 ns). The flat ``clk_core`` skew fell from 0.515 to
+0.352 ns at slow and the profile SRAMs' clock pins from 0.39 ns after
+their capturing registers to within 0.07 ns (R92), so the clock-skew aim is
+no longer listed in signoff/pending. R89 to R91 record the steps that led
+there. The clean run R94 and the release bars R95 decide the release, and
+the Status section of README.rst gives their outcome.
 
 Release 1.3.1
 -------------
