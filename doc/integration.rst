@@ -10,7 +10,8 @@ interface* specifies. This edition describes release 1.4. Its RTL and testbench 
 Spare cells) and with the banks' clock pins moved beside the broadcast
 block, so that the eastern banks' pins lie in the gap between the profile
 SRAM columns (see Outline and pins). The layout figures come from the
-candidate build R92 and its rebuild R93 unless a row names another run.
+release build R93, which the clean run R94 rebuilt byte for byte, unless a
+row names another run.
 runs/index.rst gives the commit of each run, and the records in runs/ give
 the reports. Sections that quote release 1.3's layouts (R78, R81) say so,
 and the function at every port is release 1.3.1's.
@@ -870,12 +871,9 @@ the other survivors.
 Open items
 ----------
 
-Release 1.4 is signed off once its clean run and release bars pass (check
-the Status section of README.rst for the commit and the runs). Its
-candidate R92 met every target of the release, and the flat ``clk_core``
-skew (0.352 ns at slow, 0.158 ns at fast) is now inside the project's
-0.5 ns aim, so signoff/pending is empty. The items below stay open from
-earlier releases.
+Check the Status section of README.rst for release 1.4's commit and its
+sign-off. One aim of the release stays open in signoff/pending, and the
+other items below stay open from earlier releases.
 
 .. list-table::
    :header-rows: 1
@@ -883,6 +881,13 @@ earlier releases.
    * - Item
      - Figure
      - Note
+   * - the flat ``clk_core`` skew
+     - 0.575 ns at slow against the release's 0.50 ns aim, 0.235 ns at
+       fast (make clock-skew, R93)
+     - Inside the 0.6 ns limit. The antenna diodes at the bank clock pins
+       kept the routed balance from shortening the late banks (DR-52). The
+       fix on main reaches 0.523 ns in a working build (R96), where the
+       profile control's branch ends last, and is not signed off.
    * - the spare cells' use
      - not yet exercised
      - No metal-only change has used the groups yet. The spare report

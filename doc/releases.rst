@@ -58,11 +58,14 @@ The candidate R92 met every target of the release. Its top failed one
 antenna rule at bank 2's ``clk_ring`` pin, and R93 rebuilt the top with
 diodes at the banks' clock pins and signed off both levels with
 ``--record`` (bank setup +0.478 ns and hold +0.049 ns, top setup +0.310 ns
-and hold +0.093 ns). The flat ``clk_core`` skew fell from 0.515 to
+and hold +0.093 ns). In R92 the flat ``clk_core`` skew fell from 0.515 to
 0.352 ns at slow and the profile SRAMs' clock pins from 0.39 ns after
-their capturing registers to within 0.07 ns (R92), so the clock-skew aim is
-no longer listed in signoff/pending. R89 to R91 record the steps that led
-there. The clean run R94 and the release bars R95 decide the release, and
+their capturing registers to within 0.07 ns. In R93 the new diodes at the
+bank clock pins kept the routed balance from shortening the late banks,
+and the skew rose to 0.575 ns, inside the specification's 0.6 ns but over
+the release's 0.50 ns aim, so the aim stays in signoff/pending. The fix
+(commit 1e25e13, after the release) reaches 0.523 ns in the working build
+R96. R89 to R91 record the steps before the candidate. The clean run R94 and the release bars R95 decide the release, and
 the Status section of README.rst gives their outcome.
 
 Release 1.3.1
