@@ -826,3 +826,33 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 383,530 bank, 488,975 top
+   * - R93
+     - rsp_bank, rsp_top 1.4
+     - f0540e5 (working tree)
+     - sign-off with --record: bank and top PASS; flat skew 0.575 ns at slow
+     - +0.478 bank, +0.310 top
+     - 0
+     - +0.049 bank, +0.093 top
+     -
+     - 0
+     - 383,530 bank, 488,988 top
+   * - R94
+     - rsp_bank, rsp_top 1.4
+     - 450fd4d
+     - clean ``make signoff``: bank and top PASS, record included, every own check passes, views read back
+     - +0.478 bank, +0.310 top
+     - 0
+     - +0.049 bank, +0.093 top
+     -
+     - 0
+     - 383,530 bank, 488,988 top
+   * - R96
+     - rsp_top 1.4
+     - 1e25e13 (working tree)
+     - routed; balance without the diodes, flat skew 0.523 ns at slow; not signed off
+     - +0.322 (flat)
+     - 0
+     - +0.049 (flat)
+     -
+     -
+     - 7,779,715 die
