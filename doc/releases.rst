@@ -16,7 +16,8 @@ commit, its sign-off, its measured figures and what it closed and left open.
      - 450fd4d
      - R94
      - R95
-     - see the Status section of README.rst
+     - PASS at both levels (R94), and under the release bars (R95), with
+       the flat skew aim open (0.575 ns at slow)
    * - 1.3.1
      - 179ad51
      - R87
@@ -65,8 +66,9 @@ bank clock pins kept the routed balance from shortening the late banks,
 and the skew rose to 0.575 ns, inside the specification's 0.6 ns but over
 the release's 0.50 ns aim, so the aim stays in signoff/pending. The fix
 (commit 1e25e13, after the release) reaches 0.523 ns in the working build
-R96. R89 to R91 record the steps before the candidate. The clean run R94 and the release bars R95 decide the release, and
-the Status section of README.rst gives their outcome.
+R96. R89 to R91 record the steps before the candidate. The clean run R94 rebuilt both levels byte for byte as R93 and gave
+SIGNOFF PASS at both levels with every own check passing, and the release
+bars passed at both levels (R95).
 
 Release 1.3.1
 -------------

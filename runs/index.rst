@@ -856,3 +856,13 @@ corner with the functional constraints; hold is at the fast corner.
      -
      -
      - 7,779,715 die
+   * - R95
+     - rsp_bank, rsp_top 1.4
+     - 450fd4d
+     - ``signoff run --release``: bank and top PASS
+     - +0.478 bank, +0.310 top
+     - 0
+     - +0.049 bank, +0.093 top
+     -
+     - 0
+     - 383,530 bank, 488,988 top
