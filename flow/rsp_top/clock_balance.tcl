@@ -68,17 +68,6 @@ proc ::bypass_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
-# Count a net's loads, leaving out the antenna diodes at the bank pins
-proc ::chain_loads {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-      incr loads
-    }
-  }
-  return $loads
-}
-
 proc ::root_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -272,7 +261,7 @@ foreach branch $ordered {
     set kept ""
     while {1} {
       set driver [driver_of $driver_net]
-      if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] || [chain_loads $driver_net] != 1} break
+      if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] || [llength [$driver_net getITerms]] != 2} break
       set input [$driver findITerm A]
 
       # Keep the strong buffer at a bank's pin, whose edge sets the bank's own tree delay
