@@ -56,3 +56,83 @@ eco2-synth-top-run:
 	  SYNTH_GATESYN_TCL=$(ECO2_TOP_SYNTH)/keep.tcl DESIGN_HOME=/opt/signoff \
 	  gatesyn --orfs 2>&1 | tee $(ECO2_TOP_SYNTH)/synth.log
 	test -s $(ECO2_TOP_NETLIST)
+
+# Bank: edit, route of the changed nets, database, GDS and views
+ECO2_BANK_DIR := $(ECO2_DIR)/rsp_bank
+ECO2_BANK_STAGE := $(CURDIR)/$(ECO2_BANK_DIR)/stage
+ECO2_BANK_WORK := $(CURDIR)/$(ECO2_BANK_DIR)/orfs
+ECO2_BANK_RESULTS := $(ECO2_BANK_WORK)/results/ihp-sg13g2/rsp_bank/base
+ECO2_BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(BANK_CONFIG)) WORK_HOME=$(ECO2_BANK_WORK) \
+  OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(BANK_NETLIST)) NUM_CORES=$(THREADS)
+ECO2_PNR = $(LAYPNR) -threads $(THREADS) -no_init -exit
+ECO2_BANK_LEFS = ECO_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS"
+ECO2_BANK_CORNER_LIBS = slow="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"; \
+  fast="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib"
+ECO2_HOLD_AIM := 0.03
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+.PHONY: eco2-route-bank eco2-route-bank-run eco2-final-bank eco2-final-bank-run eco2-abstract-bank eco2-abstract-bank-run \
+  signoff-bank-eco2
+
+# The patch's connections, then the route of its nets with every other wire held
+eco2-route-bank: abstract-bank
+	$(call content_stage,eco2-route-bank,$(ECO2_BANK_DIR)/route.sha256,$(BANK_DIR)/final.def $(BANK_DIR)/abstract/rsp_bank.lef eco/eco2-bank.eco \
+	  flow/eco2/edit.tcl flow/eco2/route.tcl flow/eco2/splice.py flow/eco2/abstract.py tools/eco2.mk,threads=$(THREADS),$(ECO2_BANK_STAGE)/route.def)
+
+eco2-route-bank-run:
+	rm -rf $(ECO2_BANK_STAGE)
+	mkdir -p $(ECO2_BANK_STAGE)
+	$(PYTHON_EXE) flow/eco2/abstract.py holes --lef $(BANK_DIR)/abstract/rsp_bank.lef --tcl $(ECO2_BANK_STAGE)/holes.tcl \
+	  --layers Metal2 Metal3 Metal4
+	$(BANK_ENV); export $(ECO2_BANK_LEFS) ECO_DIR=$(ECO2_BANK_STAGE) ECO_START_DEF=$(abspath $(BANK_DIR))/final.def \
+	  ECO_ABSTRACT_HOLES=$(ECO2_BANK_STAGE)/holes.tcl ECO_PATCH=$(CURDIR)/eco/eco2-bank.eco ECO_EDIT_DEF=$(ECO2_BANK_STAGE)/edit.def ECO_NETS=$(ECO2_BANK_STAGE)/nets.txt \
+	  ECO_SCRATCH_DEF=$(ECO2_BANK_STAGE)/scratch.def; \
+	$(ECO2_PNR) flow/eco2/edit.tcl 2>&1 | tee $(ECO2_BANK_STAGE)/edit.log | grep '^eco2:'; \
+	$(ECO2_PNR) flow/eco2/route.tcl > $(ECO2_BANK_STAGE)/route.log 2>&1 || { tail -20 $(ECO2_BANK_STAGE)/route.log; exit 1; }
+	grep -E '^eco2:|Total wire length|DRT-0199|ANT-000[12]' $(ECO2_BANK_STAGE)/route.log
+	python3 flow/eco2/splice.py --edit $(ECO2_BANK_STAGE)/edit.def --scratch $(ECO2_BANK_STAGE)/scratch.def \
+	  --nets $(ECO2_BANK_STAGE)/nets.txt --drc $(ECO2_BANK_STAGE)/route_drc.rpt --out $(ECO2_BANK_STAGE)/route.def | tee $(ECO2_BANK_STAGE)/splice.log | tail -1
+
+# Database, netlist, GDS, timing on extracted wires and picture
+eco2-final-bank: eco2-route-bank rules-bank
+	$(call content_stage,eco2-final-bank,$(ECO2_BANK_DIR)/final.sha256,$(ECO2_BANK_DIR)/route.sha256 $(BANK_DIR)/rules.hash flow/eco2/write_db.tcl \
+	  flow/eco2/report.tcl flow/rsp_bank/image.tcl $(BANK_SDC) tools/eco2.mk,threads=$(THREADS),$(addprefix $(ECO2_BANK_DIR)/,final.def final.gds final.v))
+
+eco2-final-bank-run:
+	rm -rf $(ECO2_BANK_WORK) $(addprefix $(ECO2_BANK_DIR)/,final.def final.gds final.v)
+	mkdir -p $(ECO2_BANK_RESULTS) $(ECO2_BANK_WORK)/logs/ihp-sg13g2/rsp_bank/base
+	cp $(ECO2_BANK_STAGE)/route.def $(ECO2_BANK_RESULTS)/6_final.def
+	$(BANK_ENV); export $(ECO2_BANK_LEFS) ECO_DEF=$(ECO2_BANK_RESULTS)/6_final.def ECO_DB=$(ECO2_BANK_RESULTS)/6_final.odb \
+	  ECO_NETLIST=$(ECO2_BANK_RESULTS)/6_final.v; $(ECO2_PNR) flow/eco2/write_db.tcl > $(ECO2_BANK_DIR)/write_db.log 2>&1 \
+	  || { tail -20 $(ECO2_BANK_DIR)/write_db.log; exit 1; }
+	$(ECO2_BANK_ORFS) do-gds 2>&1 | tail -3
+	cp $(ECO2_BANK_RESULTS)/6_final.def $(ECO2_BANK_DIR)/final.def
+	cp $(ECO2_BANK_RESULTS)/6_final.gds $(ECO2_BANK_DIR)/final.gds
+	cp $(ECO2_BANK_RESULTS)/6_final.v $(ECO2_BANK_DIR)/final.v
+	$(ECO2_BANK_CORNER_LIBS); for mode in func shift; do for corner in slow fast; do \
+	  ECO_LEVEL=rsp_bank ECO_MODE=$$mode STAGE_CORNER=$$corner ECO_LIBS="$${!corner}" ECO_DB=$(ECO2_BANK_RESULTS)/6_final.odb \
+	    ECO_SDC=$(CURDIR)/$(BANK_SDC) ECO_RULES=$(BANK_RULES_DIR)/$$corner.rules ECO_HOLD_AIM=$(ECO2_HOLD_AIM) \
+	    $(ECO2_PNR) flow/eco2/report.tcl > $(ECO2_BANK_DIR)/report_$${mode}_$$corner.log 2>&1 \
+	    || { tail -30 $(ECO2_BANK_DIR)/report_$${mode}_$$corner.log; exit 1; }; \
+	  grep -E '^(worst slack|eco2:)' $(ECO2_BANK_DIR)/report_$${mode}_$$corner.log; \
+	done; done
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(ECO2_BANK_DIR))/final.def IMAGE=$(abspath runs/rsp_bank_eco2_routed.png) \
+	  $(OPENROAD) -exit -no_init flow/rsp_bank/image.tcl > $(ECO2_BANK_DIR)/image.log 2>&1
+
+# Views for the top, as the release writes them; the LEF must be release 1.4's
+eco2-abstract-bank: eco2-final-bank abstract-bank
+	$(call content_stage,eco2-abstract-bank,$(ECO2_BANK_DIR)/abstract.sha256,$(ECO2_BANK_DIR)/final.sha256 $(BANK_SDC) \
+	  flow/rsp_bank/abstract_lef.tcl flow/rsp_bank/abstract_lib.tcl flow/rsp_bank/extract.tcl tools/eco2.mk,,$(addprefix $(ECO2_BANK_ABSTRACT)/,rsp_bank.lef rsp_bank.gds rsp_bank_slow.lib rsp_bank_typ.lib rsp_bank_fast.lib))
+
+eco2-abstract-bank-run:
+	$(MAKE) --no-print-directory abstract-bank-run BANK_DIR=$(ECO2_BANK_DIR) BANK_RESULTS=$(ECO2_BANK_RESULTS)
+	$(PYTHON_EXE) flow/eco2/abstract.py compare --old $(BANK_DIR)/abstract/rsp_bank.lef --new $(ECO2_BANK_ABSTRACT)/rsp_bank.lef \
+	  | tee $(ECO2_BANK_DIR)/abstract_check.txt
+	mv $(ECO2_BANK_ABSTRACT)/rsp_bank.lef $(ECO2_BANK_ABSTRACT)/rsp_bank_written.lef
+	cp $(BANK_DIR)/abstract/rsp_bank.lef $(ECO2_BANK_ABSTRACT)/rsp_bank.lef
+
+signoff-bank-eco2: eco2-abstract-bank eco2-synth-bank
+	$(SIGNOFF) run signoff/rsp_bank_eco2.toml -j $(THREADS) --out $(BUILD)/signoff-bank-eco2
