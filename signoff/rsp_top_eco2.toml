@@ -117,3 +117,7 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"           # the nets that the patch connects, as the plan counts them
+max = 29
