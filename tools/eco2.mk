@@ -136,3 +136,63 @@ eco2-abstract-bank-run:
 
 signoff-bank-eco2: eco2-abstract-bank eco2-synth-bank
 	$(SIGNOFF) run signoff/rsp_bank_eco2.toml -j $(THREADS) --out $(BUILD)/signoff-bank-eco2
+
+# Top: edit and route on the released top with the changed bank's views
+ECO2_TOP_DIR := $(ECO2_DIR)/rsp_top
+ECO2_TOP_STAGE := $(CURDIR)/$(ECO2_TOP_DIR)/stage
+ECO2_TOP_WORK := $(CURDIR)/$(ECO2_TOP_DIR)/flow
+ECO2_TOP_RESULTS := $(ECO2_TOP_WORK)/results/ihp-sg13g2/rsp_top/base
+ECO2_TOP_LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(ECO2_TOP_WORK) NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(shell command -v laypnr) \
+  BANK_ABSTRACT_DIR=$(ECO2_BANK_ABSTRACT) SYNTH_NETLIST_FILES=$(ECO2_TOP_NETLIST)
+ECO2_TOP_PNR = laypnr -threads $(TOP_THREADS) -no_init -exit
+
+.PHONY: eco2-route-top eco2-route-top-run eco2-final-top eco2-final-top-run signoff-top-eco2
+
+eco2-route-top: final-top eco2-synth-top
+	$(call content_stage,eco2-route-top,$(ECO2_TOP_DIR)/route.sha256,$(TOP_DIR)/final.def $(ECO2_BANK_ABSTRACT)/rsp_bank.lef eco/eco2-top.eco \
+	  flow/eco2/edit.tcl flow/eco2/route.tcl flow/eco2/splice.py tools/eco2.mk,threads=$(TOP_THREADS),$(ECO2_TOP_STAGE)/route.def)
+
+eco2-route-top-run:
+	rm -rf $(ECO2_TOP_STAGE)
+	mkdir -p $(ECO2_TOP_STAGE)
+	$(ECO2_TOP_ENV); export ECO_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" ECO_DIR=$(ECO2_TOP_STAGE) \
+	  ECO_START_DEF=$(CURDIR)/$(TOP_DIR)/final.def ECO_PATCH=$(CURDIR)/eco/eco2-top.eco ECO_EDIT_DEF=$(ECO2_TOP_STAGE)/edit.def \
+	  ECO_NETS=$(ECO2_TOP_STAGE)/nets.txt ECO_SCRATCH_DEF=$(ECO2_TOP_STAGE)/scratch.def; \
+	$(ECO2_TOP_PNR) flow/eco2/edit.tcl 2>&1 | tee $(ECO2_TOP_STAGE)/edit.log | grep '^eco2:'; \
+	$(ECO2_TOP_PNR) flow/eco2/route.tcl > $(ECO2_TOP_STAGE)/route.log 2>&1 || { tail -20 $(ECO2_TOP_STAGE)/route.log; exit 1; }
+	grep -E '^eco2:|Total wire length|DRT-0199|ANT-000[12]' $(ECO2_TOP_STAGE)/route.log
+	python3 flow/eco2/splice.py --edit $(ECO2_TOP_STAGE)/edit.def --scratch $(ECO2_TOP_STAGE)/scratch.def \
+	  --nets $(ECO2_TOP_STAGE)/nets.txt --drc $(ECO2_TOP_STAGE)/route_drc.rpt --out $(ECO2_TOP_STAGE)/route.def \
+	  | tee $(ECO2_TOP_STAGE)/splice.log | tail -2
+
+# Database, netlist, the GDS merged with the changed bank, timing and picture
+eco2-final-top: eco2-route-top rules-top
+	$(call content_stage,eco2-final-top,$(ECO2_TOP_DIR)/final.sha256,$(ECO2_TOP_DIR)/route.sha256 $(TOP_DIR)/rules.sha256 $(ECO2_BANK_ABSTRACT)/rsp_bank.gds \
+	  $(ECO2_BANK_ABSTRACT)/rsp_bank_slow.lib $(ECO2_BANK_ABSTRACT)/rsp_bank_fast.lib flow/eco2/write_db.tcl flow/eco2/report.tcl flow/rsp_top/picture.tcl \
+	  $(TOP_SDC) tools/eco2.mk,threads=$(TOP_THREADS),$(addprefix $(ECO2_TOP_DIR)/,final.def final.gds final.v))
+
+eco2-final-top-run:
+	rm -rf $(ECO2_TOP_WORK) $(addprefix $(ECO2_TOP_DIR)/,final.def final.gds final.v)
+	mkdir -p $(ECO2_TOP_RESULTS) $(ECO2_TOP_WORK)/logs/ihp-sg13g2/rsp_top/base
+	cp $(ECO2_TOP_STAGE)/route.def $(ECO2_TOP_RESULTS)/6_final.def
+	$(ECO2_TOP_ENV); export ECO_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" ECO_DEF=$(ECO2_TOP_RESULTS)/6_final.def \
+	  ECO_DB=$(ECO2_TOP_RESULTS)/6_final.odb ECO_NETLIST=$(ECO2_TOP_RESULTS)/6_final.v; \
+	  $(ECO2_TOP_PNR) flow/eco2/write_db.tcl > $(ECO2_TOP_DIR)/write_db.log 2>&1 || { tail -20 $(ECO2_TOP_DIR)/write_db.log; exit 1; }
+	$(ECO2_TOP_LAYOUT_ORFS) do-gds 2>&1 | tee $(ECO2_TOP_DIR)/gds.log | tail -3
+	cp $(ECO2_TOP_RESULTS)/6_final.def $(ECO2_TOP_DIR)/final.def
+	cp $(ECO2_TOP_RESULTS)/6_final.gds $(ECO2_TOP_DIR)/final.gds
+	cp $(ECO2_TOP_RESULTS)/6_final.v $(ECO2_TOP_DIR)/final.v
+	$(ECO2_TOP_ENV); for mode in func shift; do for corner in slow fast; do \
+	  libs=$$(eval echo \$$$${corner^^}_LIB_FILES); \
+	  ECO_LEVEL=rsp_top ECO_MODE=$$mode STAGE_CORNER=$$corner ECO_LIBS="$$libs" ECO_DB=$(ECO2_TOP_RESULTS)/6_final.odb \
+	    ECO_SDC=$$( [ $$mode = func ] && echo $$TOP_FUNC_SDC || echo $$TOP_SHIFT_SDC ) ECO_RULES=$(CURDIR)/$(TOP_DIR)/rules/$$corner.rules \
+	    ECO_HOLD_AIM=$(ECO2_HOLD_AIM) $(ECO2_TOP_PNR) flow/eco2/report.tcl > $(ECO2_TOP_DIR)/report_$${mode}_$$corner.log 2>&1 \
+	    || { tail -30 $(ECO2_TOP_DIR)/report_$${mode}_$$corner.log; exit 1; }; \
+	  grep -E '^(worst slack|eco2:)' $(ECO2_TOP_DIR)/report_$${mode}_$$corner.log; \
+	done; done
+	$(ECO2_TOP_ENV); PLACED_DEF=$(CURDIR)/$(ECO2_TOP_DIR)/final.def PICTURE=$(CURDIR)/runs/rsp_top_eco2_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/rsp_top/picture.tcl > $(ECO2_TOP_DIR)/picture.log 2>&1
+
+signoff-top-eco2: eco2-final-top
+	signoff run signoff/rsp_top_eco2.toml -j $(TOP_THREADS) --out build/signoff-top-eco2
