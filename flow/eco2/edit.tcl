@@ -75,28 +75,19 @@ foreach inst_name [lsort [dict keys $spares]] {
 
 # Take the wires off every net whose pins changed
 # The scratch route wires them again, and every other net keeps its wires.
-# A spare tie left with no load leaves its net, as an unused spare output does.
-set names {}
-foreach name [lsort [dict keys $touched]] {
+set names [lsort [dict keys $touched]]
+foreach name $names {
   set net [$block findNet $name]
   if {[$net getSigType] ni {SIGNAL}} {
     error "eco2: net $name is of type [$net getSigType]"
+  }
+  if {[$net getITermCount] + [$net getBTermCount] < 2} {
+    error "eco2: net $name is left with fewer than two pins; a tie without a load counts as a removed cell"
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  if {[$net getITermCount] + [$net getBTermCount] < 2} {
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1 || ![string match spare_*_tie* [[[lindex $iterms 0] getInst] getName]]} {
-      error "eco2: net $name is left with fewer than two pins"
-    }
-    [lindex $iterms 0] disconnect
-    odb::dbNet_destroy $net
-    puts "eco2: net $name left its tie alone and is removed"
-    continue
-  }
-  lappend names $name
 }
 set out [open $::env(ECO_NETS) w]
 puts $out [join $names \n]
