@@ -191,8 +191,55 @@ eco2-final-top-run:
 	    || { tail -30 $(ECO2_TOP_DIR)/report_$${mode}_$$corner.log; exit 1; }; \
 	  grep -E '^(worst slack|eco2:)' $(ECO2_TOP_DIR)/report_$${mode}_$$corner.log; \
 	done; done
+	EXTRACT_LEFS="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(ECO2_BANK_ABSTRACT)/rsp_bank.lef" \
+	  DEF=$(ECO2_TOP_RESULTS)/6_final.def SPEF=$(ECO2_TOP_RESULTS)/6_final.spef \
+	  openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/rsp_top/extract.tcl > $(ECO2_TOP_DIR)/extract.log 2>&1
 	$(ECO2_TOP_ENV); PLACED_DEF=$(CURDIR)/$(ECO2_TOP_DIR)/final.def PICTURE=$(CURDIR)/runs/rsp_top_eco2_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/rsp_top/picture.tcl > $(ECO2_TOP_DIR)/picture.log 2>&1
 
 signoff-top-eco2: eco2-final-top
 	signoff run signoff/rsp_top_eco2.toml -j $(TOP_THREADS) --out build/signoff-top-eco2
+
+# Project checks, simulations and views of the changed layouts
+# Each runs in a make of its own, with both ECO layouts, their sign-off runs and the
+# patched sources in place of the release's. The placed databases, which the
+# utilization is measured on, and the top's chain record are the release's.
+eco2_design_files = $(shell python3 -c 'import json, sys; \
+  design = json.load(open(sys.argv[1])); print(" ".join(design$(2)["files"]))' $(1))
+ECO2_LAYOUT_VARS = CHECK_DIR=$(ECO2_DIR)/checks CHECK_BANK_SIGNOFF=$(BUILD)/signoff-bank-eco2 CHECK_TOP_SIGNOFF=$(BUILD)/signoff-top-eco2 \
+  CHECK_BANK_DEFS=$(ECO2_BANK_DIR)/final.def CHECK_TOP_DEFS=$(ECO2_TOP_DIR)/final.def CHECK_BANK_ABSTRACT=$(ECO2_BANK_ABSTRACT)/rsp_bank.lef \
+  CHECK_ECO_DEF=$(ECO2_TOP_DIR)/final.def CHECK_RELEASED_DEF=$(TOP_DIR)/final.def
+ECO2_SIM_VARS = SIM_DIR=$(ECO2_DIR)/sim SIM_BANK_DEF=$(ECO2_BANK_DIR)/final.def SIM_TOP_DEF=$(ECO2_TOP_DIR)/final.def \
+  SIM_BANK_SPEF=$(ECO2_BANK_ABSTRACT)/rsp_bank_typ.spef SIM_TOP_SPEF=$(ECO2_TOP_RESULTS)/6_final.spef \
+  SIM_TOP_SCAN_RECORD=$(TOP_RESULTS)/scan_chains.txt SIM_BANK_LEF=$(ECO2_BANK_ABSTRACT)/rsp_bank.lef \
+  SIM_BANK_TYP_LIB=$(ECO2_BANK_ABSTRACT)/rsp_bank_typ.lib SIM_RTL="$(call eco2_design_files,eco/eco2-design.json)" \
+  IDLE_BENCH_PACKAGE=$(ECO2_SRC)/rtl/rsp_pkg.sv IDLE_BENCH_FILES="$(ECO2_SRC)/tb/rsp_tb_pkg.sv $(ECO2_SRC)/tb/rsp_tb.sv"
+ECO2_VIEWS_VARS = VIEWS_DIR=$(ECO2_DIR)/views VIEWS_BANK_ODB=$(ECO2_BANK_RESULTS)/6_final.odb VIEWS_BANK_DEF=$(ECO2_BANK_DIR)/final.def \
+  VIEWS_BANK_GDS=$(ECO2_BANK_DIR)/final.gds VIEWS_BANK_LEF=$(ECO2_BANK_ABSTRACT)/rsp_bank.lef VIEWS_BANK_SIGNOFF=$(BUILD)/signoff-bank-eco2 \
+  VIEWS_TOP_ODB=$(ECO2_TOP_RESULTS)/6_final.odb VIEWS_TOP_DEF=$(ECO2_TOP_DIR)/final.def VIEWS_TOP_GDS=$(ECO2_TOP_DIR)/final.gds \
+  VIEWS_TOP_SIGNOFF=$(BUILD)/signoff-top-eco2 VIEWS_ECO=
+ECO2_IR_VARS = BANK_IR_DIR=$(ECO2_DIR)/analyses/bank-ir BANK_IR_TOP_DEF=$(ECO2_TOP_DIR)/final.def \
+  BANK_IR_DB=$(ECO2_BANK_RESULTS)/6_final.odb BANK_IR_ABSTRACT=$(ECO2_BANK_ABSTRACT)/rsp_bank.lef \
+  BANK_IR_POWER=$(BUILD)/signoff-bank-eco2/power/instances.tsv
+
+.PHONY: eco2-checks eco2-views eco2-signoff
+
+eco2-checks:
+	status=0; \
+	$(MAKE) --no-print-directory checks clock-wires changed-layers $(ECO2_LAYOUT_VARS) || status=1; \
+	for target in scan-shift four-state idle-ratio; do \
+	  $(MAKE) --no-print-directory $$target $(ECO2_SIM_VARS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory bank-ir-context $(ECO2_IR_VARS) || status=1; \
+	exit $$status
+
+eco2-views:
+	$(MAKE) --no-print-directory views $(ECO2_VIEWS_VARS)
+
+# Both ECO levels signed off, then their checks and views, each run even when one before it fails
+eco2-signoff:
+	status=0; \
+	for target in signoff-bank-eco2 signoff-top-eco2 eco2-checks eco2-views; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status

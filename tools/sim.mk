@@ -27,6 +27,7 @@ SIM_TOP_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_RE
 
 # Measure the idle ratio on the top-level testbench unless another workload is named
 IDLE_BENCH_FILES ?= tb/rsp_tb_pkg.sv tb/rsp_tb.sv
+IDLE_BENCH_PACKAGE ?= rtl/rsp_pkg.sv
 IDLE_BENCH_TOP ?= rsp_tb
 IDLE_BENCH_ARGS ?= +test=workload
 IDLE_LIMIT_PCT := 15
@@ -82,7 +83,7 @@ four-state: sim-netlist-bank sim-netlist-top
 
 idle-ratio: sim-netlist-bank sim-netlist-top
 	SIM_WORK=$(SIM_DIR)/idle_ratio SIM_BANK=$(SIM_DIR)/rsp_bank SIM_TOP=$(SIM_DIR)/rsp_top \
-	  BENCH_FILES="rtl/rsp_pkg.sv $(IDLE_BENCH_FILES)" BENCH_TOP=$(IDLE_BENCH_TOP) BENCH_ARGS="$(IDLE_BENCH_ARGS)" \
+	  BENCH_FILES="$(IDLE_BENCH_PACKAGE) $(IDLE_BENCH_FILES)" BENCH_TOP=$(IDLE_BENCH_TOP) BENCH_ARGS="$(IDLE_BENCH_ARGS)" \
 	  OPENROAD=$(OPENROAD) LIMIT_PCT=$(IDLE_LIMIT_PCT) RC_SCRIPT=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
 	  BANK_LEFS="$(SIM_BANK_LEFS)" TOP_LEFS="$(SIM_TOP_LEFS)" \
 	  BANK_LIBS="$(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib" \
