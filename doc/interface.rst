@@ -564,7 +564,7 @@ bytes.
    * - 2 to 5
      - write data, least significant byte first
      - register value after the access, least significant byte first (0 for
-       status 1 and 2)
+       status 1 and 2; the unchanged value for status 3)
 
 Each node registers its input and its output, so it forwards a byte two
 clk_ring cycles after it receives it. A node forwards an answer unchanged. A
@@ -591,7 +591,8 @@ the next; the ring carries one frame at a time.
    * - 2
      - no such register; nothing was written
    * - 3
-     - not used
+     - write to a read-only register; nothing was written (from release
+       1.4.1)
 
 The registers live on ``clk_core`` and are reached through a
 request-and-acknowledge crossing that holds the data until it is
@@ -599,8 +600,12 @@ acknowledged. A pending request opens the clock gate in front of its
 register, so an access to an idle bank completes. A node sends the first byte of its answer at most 12 clk_ring cycles after
 it receives the request's last byte, and every node between it and
 ``ring_out_*`` adds two cycles.
-A write to a read-only register changes nothing and is answered with status
-0.
+A write to a read-only register (ID and STATUS at the top, STATUS in a bank)
+changes nothing. From release 1.4.1 it is answered with status 3, and its data
+bytes carry the register's value, as a read's would. Release 1.4 and earlier
+answer it with status 0. Status 1 still comes first while the ``clk_core`` side
+is in reset, and status 2 still answers any address that the node does not
+map.
 
 A read returns the register as it stands at the access, which the node
 performs on ``clk_core`` between receiving the request's last byte and
@@ -622,8 +627,9 @@ Top registers (hop 0):
    * - 0x00
      - ID
      - read
-     - 0x52535001
-     - 31:0 identification
+     - 0x52535002
+     - 31:0 identification; 7:0 the revision, 0x02 from release 1.4.1
+       (0x52535001 in release 1.4 and earlier)
    * - 0x01
      - THRESHOLD
      - read, write
