@@ -885,9 +885,10 @@ other items below stay open from earlier releases.
      - 0.575 ns at slow against the release's 0.50 ns aim, 0.235 ns at
        fast (make clock-skew, R93)
      - Inside the 0.6 ns limit. The antenna diodes at the bank clock pins
-       kept the routed balance from shortening the late banks (DR-52). The
-       fix on main reaches 0.523 ns in a working build (R96), where the
-       profile control's branch ends last, and is not signed off.
+       kept the routed balance from shortening the late banks (DR-52).
+       Release 1.4.1 keeps release 1.4's tree. The fix (commit 1e25e13)
+       reached 0.523 ns in a working build (R96), where the profile
+       control's branch ends last, and is meant for the next full layout.
    * - the spare cells' use
      - not yet exercised
      - No metal-only change has used the groups yet. The spare report

@@ -452,6 +452,13 @@ branch means within 0.16 ns of each other, to which each branch's own spread
 (up to 0.1 ns) and a bank's 0.21 ns are added, inside the 0.5 ns aim. Only
 the changed nets are routed again.
 
+The antenna diodes that release 1.4 puts at the bank clock pins count as
+loads of the chain ahead of a late bank, so the balance of release 1.4 can't
+bypass its buffers (DR-52). Commit 1e25e13 counts the chain's loads without
+the diodes and brings the flat skew from 0.575 to 0.523 ns at slow in a
+working build (R96). Release 1.4.1 is a metal-only change on release 1.4's
+tree, so the fix is not in its flow and is meant for the next full layout.
+
 The ``clk_fab`` tree is small and is padded to the ``clk_core`` insertion
 behind the tree. On the routed wires its delay cells are lengthened, within
 their footprint, until the ``clk_fab`` mean reaches the ``clk_core`` mean on
@@ -1569,6 +1576,138 @@ can't win back, and their buffers outweigh the saving. With 1,016 um2 of
 flops and about 900 um2 of logic as synthesized, the ECO can't stay within
 the half point on the frozen outline; the miss stood in signoff/pending of release 1.1 and
 release 1.1 is not signed off while it does.
+
+ECO 2: read-only answer
+-----------------------
+
+Release 1.4.1 changes the register ring's answer with the spare cells alone,
+on release 1.4's routed bank and top, as a metal-only change. A write to a
+read-only register (ID and STATUS at the top, STATUS in a bank) is answered
+with status 3 and the register's value, and ID reads 0x52535002 (see Register
+ring in the interface specification). Release 1.4 answers such a write with
+status 0. Every cell keeps its master and place, and only metal and via
+shapes change. The routed balance fix of commit 1e25e13 (R96) changes the
+top's clock tree, so it stays out of this frozen flow and waits for the next
+full layout.
+
+Function
+~~~~~~~~
+
+``eco/eco2-rtl.patch`` gives the ring node a parameter, ``READ_ONLY``, with a
+bit for each address that the node's registers hold read-only: 0x00 and 0x03
+at the top, 0x08 in a bank. The decode sits on the ring side. It reads the
+request's held address and direction, the synchronized acknowledge and the
+captured ``read_exists``, so it adds no flop, crossing or clock sink (DR-E2).
+When the node leaves RING_REQUEST with a done answer to a write of such an
+address, the answer's header carries status 3 in place of 0. The stored
+``answer_status`` stays RING_DONE, so the four data bytes follow as for a done
+answer, and the register block, which ignores a write to these addresses
+already, is not touched. Only bits 6 and 5 of ``ring_out_data`` change their
+next state at the ring node. At the top the package's ``TOP_ID`` becomes
+0x52535002, which changes the next state of bits 1 and 0 of
+``access_read_data`` in the register block.
+
+The patched testbench (``eco/eco2-bench.patch``) checks the new answers
+against its own copy of the registers, and ``make eco2-lockstep`` compares the
+patched RTL with release 1.4's port by port. The reference model holds no
+register ring, so it needs no patch.
+
+Patch on the spares
+~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the release's scripts, and that netlist is
+the functional reference of each ECO configuration (``files.synth``). The new
+next states of the changed registers are written as spare gates on nets of
+the routed release, in ``eco/eco2-bank.eco`` and ``eco/eco2-top.eco``, one pin
+connection a line. Each uses a decode that the release already has (the
+register block's address compares, the RING_REQUEST state and the
+synchronized acknowledge). In a done answer to a write both old header bits
+are 0, and the ID's old bits 1:0 are 0 and 1, so an XOR or XNOR with the
+select sets them. Sign-off's equivalence check proves each changed layout
+against the patched synthesis register by register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Group, distance to the changed flops
+     - Spares used
+     - Function
+   * - ``rsp_bank``
+     - 31, 32 um
+     - NAND2, NOR2, INV, AOI21 (as NAND2), OAI21 (as NOR2), XOR2, MUX2
+     - write of STATUS seen acknowledged, header bits 6 and 5
+   * - ``rsp_top``
+     - 2, 142 um
+     - OAI21, NAND2, NOR2, AOI21 (as NAND2), XNOR2, MUX2
+     - write of ID or STATUS seen acknowledged, header bits 6 and 5
+   * - ``rsp_top``
+     - 36, 107 um
+     - NOR2, NAND2, XOR2, XNOR2
+     - read strobe at ID, ``access_read_data`` bits 1 and 0
+
+No base gate loses its loads. The gates that drove the changed flops' D pins
+now drive a spare's input, and no cell is swept. The used spare inputs leave
+their group's ties, and each tie keeps at least one load: a tie with none would
+count in sign-off as a removed cell and its net as one more rerouted net. The
+nets that the change connects are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spare outputs
+     - Release nets with a pin moved on or off
+     - Tie nets
+     - Total, the goal on ``nets_rerouted``
+   * - ``rsp_bank``
+     - 7
+     - 7
+     - 3
+     - 17
+   * - ``rsp_top``
+     - 10
+     - 13
+     - 6
+     - 29
+
+Route with every other wire held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A detailed route of the whole database moves neighbours and clock trunks,
+whatever their wire type or dont_touch, and sign-off's frozen ``clock_tree``
+compares cells, places and sinks but not wires (DR-E1). The stage therefore
+works in three steps on the release's final DEF:
+
+1. ``flow/eco2/edit.tcl`` makes the patch's connections and takes the wires
+   off each net whose pins changed. It refuses a changed output pin on a cell
+   of the release and a net left with one pin.
+2. ``flow/eco2/route.tcl`` reads that DEF into a scratch session, turns every
+   other net into special wiring with its own shapes, and routes the changed
+   nets globally and in detail on Metal2 to Metal4, with a rule of twice the
+   spacing on Metal4 and Metal5. In the bank it also blocks, on each of those
+   layers, the area that release 1.4's LEF abstract leaves free, because the
+   top routes over a bank there. Antennas are checked on the result.
+3. ``flow/eco2/splice.py`` copies the changed nets' wiring into the edited DEF
+   and fails on any router violation that touches them. The held wires beside
+   the blocked area are reported as the scratch session's own faults.
+
+Every other net's text in the DEF is that of the release. ``make
+clock-wires`` compares every clock net of each level with the start wire by
+wire, and ``make changed-layers`` lists the layers whose shapes differ, for
+each level and, since the top's GDS holds the four banks, for the whole top
+(DR-E5). The stage then checks hold through the changed nets at both corners
+and in both modes against 0.03 ns. A hold or antenna miss stops it, to be
+mended in the patch with the group's delay cell or diode. The layers expected
+to change are Metal1 to Metal4 and Via1 to Via3: the new wires and vias, and
+the old wires of the nets whose pins moved.
+
+The bank is changed once. Its LEF is written again and compared with release
+1.4's (``flow/eco2/abstract.py``): the size and pins must be equal and its
+obstructions must need no area outside the release's. The release's LEF then
+stands as the changed bank's abstract, with the new GDS and Liberty views,
+and the top's ECO reads them. The top's configuration points its ``rsp_bank``
+macro at these views and at the bank ECO's sign-off run (DR-E3).
 
 Figures from runs
 -----------------
