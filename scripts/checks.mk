@@ -181,6 +181,114 @@ spare-report-bad: place-global-bank
 	@grep -q "^CHECK spare FAIL rsp_bank has 39 of 39 groups, 1 cells missing, 1 moved" $(CHECK_SPARE_BAD)/report.log
 	@echo "spare-report-bad: the report fails on the moved and the removed cell, as it must"
 
+# ECO 2 (release 1.4.1): clock wires and changed layers, start against ECO
+# Each level's start is release 1.4's routed database and its ECO the spliced
+# one under build/eco2. A missing file is left out of the hash, so that the
+# script runs and fails on it.
+ECO2_CHECK_DIR := $(BUILD)/eco2/checks
+ECO2_START_BANK_DEF ?= $(BUILD)/rsp_bank/final.def
+ECO2_BANK_DEF ?= $(BUILD)/eco2/rsp_bank/final.def
+ECO2_START_TOP_DEF ?= $(BUILD)/rsp_top/final.def
+ECO2_TOP_DEF ?= $(BUILD)/eco2/rsp_top/final.def
+ECO2_START_BANK_GDS ?= $(BUILD)/rsp_bank/final.gds
+ECO2_BANK_GDS ?= $(BUILD)/eco2/rsp_bank/final.gds
+ECO2_START_TOP_GDS ?= $(BUILD)/rsp_top/final.gds
+ECO2_TOP_GDS ?= $(BUILD)/eco2/rsp_top/final.gds
+CHANGED_LAYERS_JOBS ?= 12
+PYTHON_EXE ?= /opt/eda/bin/python3
+CHANGED_LAYERS_LYP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+ECO2_CLOCK_WIRES_INPUTS = $(ECO2_START_BANK_DEF) $(ECO2_BANK_DEF) $(ECO2_START_TOP_DEF) $(ECO2_TOP_DEF)
+ECO2_CHANGED_LAYERS_INPUTS = $(ECO2_START_BANK_GDS) $(ECO2_BANK_GDS) $(ECO2_START_TOP_GDS) $(ECO2_TOP_GDS)
+
+# $(call eco2_check,TARGET,LOG,INPUTS,SCRIPT)
+define eco2_check
+	$(call content_stage,$(1),$(ECO2_CHECK_DIR)/$(2).hash,$(wildcard $(3)) $(4) scripts/checks.mk,$(3),$(ECO2_CHECK_DIR)/$(2).log)
+	@grep -h "^CHECK " $(ECO2_CHECK_DIR)/$(2).log | sed "s/^/$(1): /"
+endef
+
+.PHONY: clock-wires clock-wires-run clock-wires-bad changed-layers changed-layers-run changed-layers-bad
+
+# Every clock net of each level wire by wire; the other rerouted nets are
+# listed in rerouted_<level>.txt for the ECO record
+clock-wires:
+	$(call eco2_check,clock-wires,clock_wires,$(ECO2_CLOCK_WIRES_INPUTS),scripts/clock_wires.py)
+
+clock-wires-run:
+	@mkdir -p $(ECO2_CHECK_DIR)
+	@status=0; \
+	for level in rsp_bank rsp_top; do \
+	  if [ $$level = rsp_bank ]; then files="$(ECO2_START_BANK_DEF) $(ECO2_BANK_DEF)"; \
+	  else files="$(ECO2_START_TOP_DEF) $(ECO2_TOP_DEF)"; fi; \
+	  python3 scripts/clock_wires.py --level $$level $$files --rerouted $(ECO2_CHECK_DIR)/rerouted_$$level.txt \
+	    2>&1 | tee $(ECO2_CHECK_DIR)/clock_wires_$$level.log || status=1; \
+	done; \
+	cat $(ECO2_CHECK_DIR)/clock_wires_rsp_bank.log $(ECO2_CHECK_DIR)/clock_wires_rsp_top.log > $(ECO2_CHECK_DIR)/clock_wires.log; \
+	exit $$status
+
+# Metal and via layers changed at each level: the bank's top cell, and the
+# top's own shapes and its whole layout with the four banks (the mask count)
+changed-layers:
+	$(call eco2_check,changed-layers,changed_layers,$(ECO2_CHANGED_LAYERS_INPUTS),scripts/changed_layers.py)
+
+changed-layers-run:
+	@mkdir -p $(ECO2_CHECK_DIR)
+	@status=0; \
+	$(PYTHON_EXE) scripts/changed_layers.py --level rsp_bank $(ECO2_START_BANK_GDS) $(ECO2_BANK_GDS) \
+	  --lyp $(CHANGED_LAYERS_LYP) --jobs $(CHANGED_LAYERS_JOBS) --report $(ECO2_CHECK_DIR)/changed_layers_rsp_bank.txt || status=1; \
+	$(PYTHON_EXE) scripts/changed_layers.py --level rsp_top $(ECO2_START_TOP_GDS) $(ECO2_TOP_GDS) --exclude-cell rsp_bank \
+	  --lyp $(CHANGED_LAYERS_LYP) --jobs $(CHANGED_LAYERS_JOBS) --report $(ECO2_CHECK_DIR)/changed_layers_rsp_top.txt || status=1; \
+	cat $(ECO2_CHECK_DIR)/changed_layers_rsp_bank.txt $(ECO2_CHECK_DIR)/changed_layers_rsp_top.txt > $(ECO2_CHECK_DIR)/changed_layers.log; \
+	exit $$status
+
+# Both must pass on a copy of the start and fail on a bad copy, at the level
+# ECO2_BAD_LEVEL (rsp_bank, or rsp_top with its large files)
+ECO2_BAD_LEVEL ?= rsp_bank
+ECO2_BAD_DIR = $(ECO2_CHECK_DIR)/bad_$(ECO2_BAD_LEVEL)
+ECO2_BAD_DEF = $(if $(filter rsp_top,$(ECO2_BAD_LEVEL)),$(ECO2_START_TOP_DEF),$(ECO2_START_BANK_DEF))
+ECO2_BAD_GDS = $(if $(filter rsp_top,$(ECO2_BAD_LEVEL)),$(ECO2_START_TOP_GDS),$(ECO2_START_BANK_GDS))
+# At the top the metal shape moves inside the bank cell: only the whole view sees it
+ECO2_BAD_CELL = $(ECO2_BAD_LEVEL:rsp_top=rsp_bank)
+ECO2_BAD_EXCLUDE = $(if $(filter rsp_top,$(ECO2_BAD_LEVEL)),--exclude-cell rsp_bank)
+ECO2_CHANGED_LAYERS = $(PYTHON_EXE) scripts/changed_layers.py --level $(ECO2_BAD_LEVEL) $(ECO2_BAD_EXCLUDE) \
+  --lyp $(CHANGED_LAYERS_LYP) --jobs $(CHANGED_LAYERS_JOBS)
+
+clock-wires-bad:
+	@rm -rf $(ECO2_BAD_DIR)/clock_wires
+	@mkdir -p $(ECO2_BAD_DIR)/clock_wires
+	cp $(ECO2_BAD_DEF) $(ECO2_BAD_DIR)/clock_wires/copy.def
+	@python3 scripts/clock_wires.py --level $(ECO2_BAD_LEVEL) $(ECO2_BAD_DEF) $(ECO2_BAD_DIR)/clock_wires/copy.def \
+	  > $(ECO2_BAD_DIR)/clock_wires/copy.log 2>&1 || { tail -5 $(ECO2_BAD_DIR)/clock_wires/copy.log; exit 1; }
+	@grep "^CHECK" $(ECO2_BAD_DIR)/clock_wires/copy.log
+	python3 scripts/clock_wires_bad_def.py $(ECO2_BAD_DEF) $(ECO2_BAD_DIR)/clock_wires/bad.def $(ECO2_BAD_DIR)/clock_wires/net.txt
+	@if python3 scripts/clock_wires.py --level $(ECO2_BAD_LEVEL) $(ECO2_BAD_DEF) $(ECO2_BAD_DIR)/clock_wires/bad.def \
+	  > $(ECO2_BAD_DIR)/clock_wires/bad.log 2>&1; then echo "clock-wires-bad: the check passed on the moved wire"; exit 1; fi
+	@grep -E "^CHECK|differs" $(ECO2_BAD_DIR)/clock_wires/bad.log
+	@grep -q "clock net $$(cat $(ECO2_BAD_DIR)/clock_wires/net.txt) differs" $(ECO2_BAD_DIR)/clock_wires/bad.log
+	@grep -q "^CHECK clock-wires FAIL $(ECO2_BAD_LEVEL): [0-9]* clock nets, 1 differ, 0 missing" $(ECO2_BAD_DIR)/clock_wires/bad.log
+	@echo "clock-wires-bad: the check passes on the copy and fails on the one moved clock wire, as it must"
+
+changed-layers-bad:
+	@rm -rf $(ECO2_BAD_DIR)/changed_layers
+	@mkdir -p $(ECO2_BAD_DIR)/changed_layers
+	cp $(ECO2_BAD_GDS) $(ECO2_BAD_DIR)/changed_layers/copy.gds
+	@$(ECO2_CHANGED_LAYERS) $(ECO2_BAD_GDS) $(ECO2_BAD_DIR)/changed_layers/copy.gds \
+	  > $(ECO2_BAD_DIR)/changed_layers/copy.log 2>&1 || { tail -5 $(ECO2_BAD_DIR)/changed_layers/copy.log; exit 1; }
+	@grep "^CHECK" $(ECO2_BAD_DIR)/changed_layers/copy.log
+	@grep -q "^CHECK changed-layers PASS $(ECO2_BAD_LEVEL): .*whole 0 masks (none), no base layer differs" \
+	  $(ECO2_BAD_DIR)/changed_layers/copy.log
+	$(PYTHON_EXE) scripts/changed_layers_bad_gds.py metal $(ECO2_BAD_GDS) $(ECO2_BAD_DIR)/changed_layers/metal.gds $(ECO2_BAD_CELL)
+	@$(ECO2_CHANGED_LAYERS) $(ECO2_BAD_GDS) $(ECO2_BAD_DIR)/changed_layers/metal.gds \
+	  > $(ECO2_BAD_DIR)/changed_layers/metal.log 2>&1 || { tail -5 $(ECO2_BAD_DIR)/changed_layers/metal.log; exit 1; }
+	@grep -E "^CHECK|changed [0-9]" $(ECO2_BAD_DIR)/changed_layers/metal.log
+	@grep -q "^CHECK changed-layers PASS $(ECO2_BAD_LEVEL): .*whole 1 masks (Metal2), no base layer differs" \
+	  $(ECO2_BAD_DIR)/changed_layers/metal.log
+	$(PYTHON_EXE) scripts/changed_layers_bad_gds.py base $(ECO2_BAD_GDS) $(ECO2_BAD_DIR)/changed_layers/base.gds
+	@if $(ECO2_CHANGED_LAYERS) $(ECO2_BAD_GDS) $(ECO2_BAD_DIR)/changed_layers/base.gds \
+	  > $(ECO2_BAD_DIR)/changed_layers/base.log 2>&1; then echo "changed-layers-bad: the check passed on a base layer change"; exit 1; fi
+	@grep -E "^CHECK|changed [0-9]" $(ECO2_BAD_DIR)/changed_layers/base.log
+	@grep -q "^CHECK changed-layers FAIL $(ECO2_BAD_LEVEL): .*base layers differ: GatPoly.drawing$$" $(ECO2_BAD_DIR)/changed_layers/base.log
+	@echo "changed-layers-bad: the check passes on the copy, reports Metal2 for the moved metal shape and fails on the base layer, as it must"
+
 # Every check, each run to its verdict even after an earlier one fails
 checks:
 	@failed=""; \
