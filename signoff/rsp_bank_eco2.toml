@@ -123,3 +123,11 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"           # the nets that the patch connects, as the plan counts them
 max = 17
+
+[[goal]]
+figure = "setup_slack_ns"          # release 1.4's +0.478 ns (R94) less 0.02 ns
+min = 0.458
+
+[[goal]]
+figure = "hold_slack_ns"           # release 1.4's +0.049 ns (R94) less 0.02 ns, and the release's 0.03 ns aim
+min = 0.03

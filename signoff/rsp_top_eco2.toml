@@ -121,3 +121,11 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"           # the nets that the patch connects, as the plan counts them
 max = 29
+
+[[goal]]
+figure = "setup_slack_ns"          # release 1.4's +0.310 ns (R94) less 0.02 ns
+min = 0.29
+
+[[goal]]
+figure = "hold_slack_ns"           # release 1.4's +0.093 ns (R94) less 0.02 ns, and the release's 0.03 ns aim
+min = 0.073
