@@ -25,3 +25,9 @@ if {$open > 0} {
 write_db $::env(ECO_DB)
 write_verilog $::env(ECO_NETLIST)
 puts "eco2: wrote $::env(ECO_DB) and $::env(ECO_NETLIST)"
+
+# Nominal parasitics, as the flow's final report extracts them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)
+puts "eco2: wrote $::env(ECO_SPEF)"
