@@ -106,7 +106,7 @@ eco2-final-bank-run:
 	mkdir -p $(ECO2_BANK_RESULTS) $(ECO2_BANK_WORK)/logs/ihp-sg13g2/rsp_bank/base
 	cp $(ECO2_BANK_STAGE)/route.def $(ECO2_BANK_RESULTS)/6_final.def
 	$(BANK_ENV); export $(ECO2_BANK_LEFS) ECO_DEF=$(ECO2_BANK_RESULTS)/6_final.def ECO_DB=$(ECO2_BANK_RESULTS)/6_final.odb \
-	  ECO_NETLIST=$(ECO2_BANK_RESULTS)/6_final.v; $(ECO2_PNR) flow/eco2/write_db.tcl > $(ECO2_BANK_DIR)/write_db.log 2>&1 \
+	  ECO_NETLIST=$(ECO2_BANK_RESULTS)/6_final.v ECO_SPEF=$(ECO2_BANK_RESULTS)/6_final.spef; $(ECO2_PNR) flow/eco2/write_db.tcl > $(ECO2_BANK_DIR)/write_db.log 2>&1 \
 	  || { tail -20 $(ECO2_BANK_DIR)/write_db.log; exit 1; }
 	$(ECO2_BANK_ORFS) do-gds 2>&1 | tail -3
 	cp $(ECO2_BANK_RESULTS)/6_final.def $(ECO2_BANK_DIR)/final.def
@@ -177,7 +177,7 @@ eco2-final-top-run:
 	mkdir -p $(ECO2_TOP_RESULTS) $(ECO2_TOP_WORK)/logs/ihp-sg13g2/rsp_top/base
 	cp $(ECO2_TOP_STAGE)/route.def $(ECO2_TOP_RESULTS)/6_final.def
 	$(ECO2_TOP_ENV); export ECO_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" ECO_DEF=$(ECO2_TOP_RESULTS)/6_final.def \
-	  ECO_DB=$(ECO2_TOP_RESULTS)/6_final.odb ECO_NETLIST=$(ECO2_TOP_RESULTS)/6_final.v; \
+	  ECO_DB=$(ECO2_TOP_RESULTS)/6_final.odb ECO_NETLIST=$(ECO2_TOP_RESULTS)/6_final.v ECO_SPEF=$(ECO2_TOP_RESULTS)/6_final.spef; \
 	  $(ECO2_TOP_PNR) flow/eco2/write_db.tcl > $(ECO2_TOP_DIR)/write_db.log 2>&1 || { tail -20 $(ECO2_TOP_DIR)/write_db.log; exit 1; }
 	$(ECO2_TOP_LAYOUT_ORFS) do-gds 2>&1 | tee $(ECO2_TOP_DIR)/gds.log | tail -3
 	cp $(ECO2_TOP_RESULTS)/6_final.def $(ECO2_TOP_DIR)/final.def
@@ -191,9 +191,6 @@ eco2-final-top-run:
 	    || { tail -30 $(ECO2_TOP_DIR)/report_$${mode}_$$corner.log; exit 1; }; \
 	  grep -E '^(worst slack|eco2:)' $(ECO2_TOP_DIR)/report_$${mode}_$$corner.log; \
 	done; done
-	EXTRACT_LEFS="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(ECO2_BANK_ABSTRACT)/rsp_bank.lef" \
-	  DEF=$(ECO2_TOP_RESULTS)/6_final.def SPEF=$(ECO2_TOP_RESULTS)/6_final.spef \
-	  openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/rsp_top/extract.tcl > $(ECO2_TOP_DIR)/extract.log 2>&1
 	$(ECO2_TOP_ENV); PLACED_DEF=$(CURDIR)/$(ECO2_TOP_DIR)/final.def PICTURE=$(CURDIR)/runs/rsp_top_eco2_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/rsp_top/picture.tcl > $(ECO2_TOP_DIR)/picture.log 2>&1
 
@@ -210,7 +207,7 @@ ECO2_LAYOUT_VARS = CHECK_DIR=$(ECO2_DIR)/checks CHECK_BANK_SIGNOFF=$(BUILD)/sign
   CHECK_BANK_DEFS=$(ECO2_BANK_DIR)/final.def CHECK_TOP_DEFS=$(ECO2_TOP_DIR)/final.def CHECK_BANK_ABSTRACT=$(ECO2_BANK_ABSTRACT)/rsp_bank.lef \
   CHECK_ECO_DEF=$(ECO2_TOP_DIR)/final.def CHECK_RELEASED_DEF=$(TOP_DIR)/final.def
 ECO2_SIM_VARS = SIM_DIR=$(ECO2_DIR)/sim SIM_BANK_DEF=$(ECO2_BANK_DIR)/final.def SIM_TOP_DEF=$(ECO2_TOP_DIR)/final.def \
-  SIM_BANK_SPEF=$(ECO2_BANK_ABSTRACT)/rsp_bank_typ.spef SIM_TOP_SPEF=$(ECO2_TOP_RESULTS)/6_final.spef \
+  SIM_BANK_SPEF=$(ECO2_BANK_RESULTS)/6_final.spef SIM_TOP_SPEF=$(ECO2_TOP_RESULTS)/6_final.spef \
   SIM_TOP_SCAN_RECORD=$(TOP_RESULTS)/scan_chains.txt SIM_BANK_LEF=$(ECO2_BANK_ABSTRACT)/rsp_bank.lef \
   SIM_BANK_TYP_LIB=$(ECO2_BANK_ABSTRACT)/rsp_bank_typ.lib SIM_RTL="$(call eco2_design_files,eco/eco2-design.json)" \
   IDLE_BENCH_PACKAGE=$(ECO2_SRC)/rtl/rsp_pkg.sv IDLE_BENCH_FILES="$(ECO2_SRC)/tb/rsp_tb_pkg.sv $(ECO2_SRC)/tb/rsp_tb.sv"
@@ -224,13 +221,26 @@ ECO2_IR_VARS = BANK_IR_DIR=$(ECO2_DIR)/analyses/bank-ir BANK_IR_TOP_DEF=$(ECO2_T
 
 .PHONY: eco2-checks eco2-views eco2-signoff
 
-eco2-checks:
+.PHONY: eco2-layout-checks eco2-sims eco2-ir
+
+eco2-layout-checks:
+	$(MAKE) --no-print-directory checks clock-wires changed-layers $(ECO2_LAYOUT_VARS)
+
+eco2-sims:
 	status=0; \
-	$(MAKE) --no-print-directory checks clock-wires changed-layers $(ECO2_LAYOUT_VARS) || status=1; \
 	for target in scan-shift four-state idle-ratio; do \
 	  $(MAKE) --no-print-directory $$target $(ECO2_SIM_VARS) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory bank-ir-context $(ECO2_IR_VARS) || status=1; \
+	exit $$status
+
+eco2-ir:
+	$(MAKE) --no-print-directory bank-ir-context $(ECO2_IR_VARS)
+
+eco2-checks:
+	status=0; \
+	for target in eco2-layout-checks eco2-sims eco2-ir; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
 	exit $$status
 
 eco2-views:
