@@ -253,3 +253,13 @@ eco2-signoff:
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# Release 1.4's RTL and the patched RTL, both under the patched testbench, port for
+# port and cycle for cycle, but for the ring answers that the change moves
+# (tools/sim/eco2_lockstep.sh, scripts/eco2_lockstep_compare.py)
+ECO2_LOCKSTEP_RELEASE ?= 450fd4d
+
+.PHONY: eco2-lockstep
+eco2-lockstep: eco2-source
+	LOCKSTEP_DIR=$(ECO2_DIR)/lockstep LOCKSTEP_RELEASE=$(ECO2_LOCKSTEP_RELEASE) LOCKSTEP_DESIGN=eco/eco2-design.json \
+	  LOCKSTEP_JOBS=$(LOCKSTEP_JOBS) LOCKSTEP_SIM=tools/sim/lockstep_run.sh tools/sim/eco2_lockstep.sh
