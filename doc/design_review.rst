@@ -16,7 +16,10 @@ and the change alone before the change was built, and rows DR-45 to DR-48
 from its builds. Release 1.3.1 closes the testbench's blind spots DR-38,
 DR-39 and DR-44 with new runs and checks, and changes no design file. Rows
 DR-S1 to DR-S4 come from the review of release 1.4's plan for spare cells,
-and rows DR-49 to DR-52 from its builds.
+and rows DR-49 to DR-52 from its builds. Rows DR-E1 to DR-E5 come from the
+review of the plan of release 1.4.1, the metal-only change (ECO 2), against
+the requirements, the sign-off command's rules and ECO 1's records, and
+rows DR-53 and DR-54 from its builds.
 
 Tests are runs of the top-level testbench, named by the plusarg that selects
 them. Flow runs are sign-off timing at the slow and fast corners and the
@@ -563,5 +566,69 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
        pin's net, so the routed balance could not bypass the buffers ahead
        of a late bank, and the flat skew at slow rose to 0.575 ns (R93).
      - serious (skew aim)
-     - The balance counts a chain's loads without the diodes.
+     - The balance counts a chain's loads without the diodes (commit
+       1e25e13). Release 1.4.1 keeps release 1.4's tree, so the fix waits
+       for the next full layout.
      - R96
+   * - DR-53
+     - The bank's change routed 260 um2 of Metal4 where release 1.4's LEF
+       leaves Metal4 free, and the released top may route there over the
+       bank (R97).
+     - serious (merged layout)
+     - The scratch route blocks the area that the released LEF leaves free
+       on Metal2 to Metal4, and the new LEF must need nothing outside the
+       released one, which then stays the bank's abstract.
+     - ``flow/eco2/abstract.py compare`` in ``make eco2-abstract-bank``,
+       R97
+   * - DR-54
+     - A spare tie left without a load counts in sign-off as a removed
+       cell, and its net as one more rerouted net (R98).
+     - minor
+     - Every tie of a used group keeps a load, and the edit stage refuses
+       a net left with one pin.
+     - sign-off's frozen figures, R98
+   * - DR-E1
+     - A detailed route of the whole database rewired 312 released nets in
+       ECO 1, 21 of them clock nets, and sign-off's frozen clock tree
+       compares cells, places and sinks, not wires. The flat skew has
+       0.025 ns left under 0.6 ns.
+     - serious
+     - The changed nets are routed in a scratch session with every other
+       net held as special wiring, and spliced into the edited DEF. Their
+       rule doubles the spacing on Metal4 and Metal5. A script compares
+       every clock net with the start wire by wire, and is seen to fail on
+       one moved wire.
+     - ``make clock-wires`` and ``make clock-wires-bad``, the goal on
+       ``nets_rerouted``, ``make clock-skew`` on the changed layouts, R100
+   * - DR-E2
+     - A read-only bit on the core side needs two spare flops at the top, a
+       reset net with a free load and a clock tap on the right gated
+       branch, and spare flops fall outside the skew and chain checks.
+     - minor
+     - The decode sits on the ring side, from the request's held address
+       and direction, with the read-only addresses as a parameter of each
+       node. No flop, crossing or clock sink is added.
+     - [frozen] clock_tree with no exception and crossings of both ECO
+       configurations, R100
+   * - DR-E3
+     - ``make signoff`` signs off the base bank and the changed bank. A top
+       ECO configuration that points at the base bank's views reads the
+       wrong bank run in its levels check.
+     - minor
+     - The top ECO's ``rsp_bank`` macro points at the changed bank's LEF,
+       GDS and Liberty, and at the bank ECO's sign-off run.
+     - levels check of ``rsp_top_eco2`` in the clean run, R101
+   * - DR-E4
+     - A new configuration fails the record check on its first run, and CI
+       can't record.
+     - minor
+     - Each ECO configuration's working build is signed off with
+       ``--record``, and runs/signoff.csv is committed before the clean run.
+     - record check in the clean run, R100, R101
+   * - DR-E5
+     - The top's GDS holds the four banks, so the top's own changed layers
+       undercount the masks of the change.
+     - minor
+     - The changed layers are listed for the bank, for the top's own shapes
+       and for the whole top, whose list is the union.
+     - ``make changed-layers`` and ``make changed-layers-bad``, R100
