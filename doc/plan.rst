@@ -1699,8 +1699,9 @@ each level and, since the top's GDS holds the four banks, for the whole top
 (DR-E5). The stage then checks hold through the changed nets at both corners
 and in both modes against 0.03 ns. A hold or antenna miss stops it, to be
 mended in the patch with the group's delay cell or diode. The layers expected
-to change are Metal1 to Metal4 and Via1 to Via3: the new wires and vias, and
-the old wires of the nets whose pins moved.
+to change are the routing layers Metal2 to Metal4 and the vias Via1 to Via3
+below them: the new wires and vias, and the old wires of the nets whose pins
+moved. Metal1 changes only where a Via1 pad lies outside a pin.
 
 The bank is changed once. Its LEF is written again and compared with release
 1.4's (``flow/eco2/abstract.py``): the size and pins must be equal and its
