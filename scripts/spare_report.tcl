@@ -110,6 +110,27 @@ proc report_level {} {
     }
   }
 
+  # List the spare cells that a change has put to use, by group
+  # A spare is in use when its output has a net or an input leaves the group's ties.
+  set used {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_g[0-9]+)_(.*)$} [$inst getName] -> prefix role] || [string match tie* $role]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      if {[$iterm isOutputSignal] || ![string match ${prefix}_tie*_out [$net getName]]} {
+        dict lappend used $prefix $role
+        break
+      }
+    }
+  }
+  set in_use 0
+  foreach prefix [lsort [dict keys $used]] {
+    set roles [lsort [dict get $used $prefix]]
+    incr in_use [llength $roles]
+    puts "spare: $prefix in use: [join $roles {, }]"
+  }
+
   # Find each group's nearest clock net with a free load
   # A tap is a clock net that a cell drives and that has fewer loads than the fanout limit,
   # so that a new flop can join it in the metal layers. A flop within 100 um joins it
@@ -183,6 +204,8 @@ proc report_level {} {
   puts [format "figure distance %.1f" $worst]
   puts "figure ties_over $ties_over"
   puts "figure far_taps $far"
+  puts "figure in_use $in_use"
+  puts "figure groups_in_use [dict size $used]"
 }
 
 if {[info exists ::env(FLAT_SESSION)]} {
@@ -229,7 +252,7 @@ foreach level [setting SPARE_LEVELS] {
     lappend variables $name [config_value $config $name]
   }
   set figures [run_session [list openroad -threads [setting CHECK_THREADS] -no_init -no_splash -exit $script] $variables]
-  require_figures spare $level $figures {tree die_area groups expected missing moved extra spare_area cell_area distance ties_over far_taps}
+  require_figures spare $level $figures {tree die_area groups expected missing moved extra spare_area cell_area distance ties_over far_taps in_use groups_in_use}
 
   dict with figures {
     set share [expr {100.0 * $spare_area / $cell_area}]
@@ -256,8 +279,9 @@ foreach level [setting SPARE_LEVELS] {
     if {$die_area > $ceiling} {
       lappend failures [format "%s die %.0f um2 over its ceiling" $level $die_area]
     }
+    puts [format "spare: %-8s %d spare cells in use in %d groups" $level $in_use $groups_in_use]
     set taps [expr {$tree ? "taps judged" : "taps not judged before the tree"}]
-    lappend results [format "%s %d groups %.2f%% %.0f um %s" $level $groups $share $distance $taps]
+    lappend results [format "%s %d groups %.2f%% %.0f um %s, %d in use" $level $groups $share $distance $taps $in_use]
   }
 }
 
