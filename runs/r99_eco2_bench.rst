@@ -76,7 +76,8 @@ configurations):
      - 26 of 30 (86.7%), 17 of 20 (85%)
      - 97.5%, 97.2%, 86.7% and 85%
 
-The top's extra catch is mutant 20, whose proof ended this time. Two bank
+The top's extra one is mutant 20, whose proof that it changes no output
+finished this time. Two bank
 mutants fell in the new logic (the header status select and
 ``request_write`` stuck at 1 in ``read_only_answer``) and both were caught.
 The survivors are those that tb/README.rst lists (top 0, 18, 30, 90, 104,
