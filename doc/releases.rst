@@ -70,6 +70,102 @@ R96. R89 to R91 record the steps before the candidate. The clean run R94 rebuilt
 SIGNOFF PASS at both levels with every own check passing, and the release
 bars passed at both levels (R95).
 
+Release 1.4's figures are those of the release layouts, built and signed
+off with ``--record`` in R93 and rebuilt byte for byte by the clean run R94.
+Where the release aimed higher than the specification, the aim is given
+second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification, release aim
+     - rsp_bank
+     - rsp_top
+   * - Whole sign-off
+     - SIGNOFF PASS
+     - PASS (R94, R95)
+     - PASS (R94, R95)
+   * - Setup slack, both modes
+     - at least 0, +0.40 ns bank and +0.20 ns top
+     - +0.478 ns (R93)
+     - +0.310 ns (R93)
+   * - Hold slack, both modes
+     - at least 0, +0.03 ns
+     - +0.049 ns (R93)
+     - +0.093 ns (R93)
+   * - Flat timing, both modes and corners
+     - at least 0
+     -
+     - setup +0.310 ns, hold +0.049 ns (R93)
+   * - Slot latency, uncontended
+     - at most 670 cycles
+     - 586 cycles (R93)
+     - 586 cycles (R93)
+   * - ``clk_core`` skew, flat
+     - 0.6 ns, 0.50 ns
+     -
+     - 0.575 ns at slow, over the aim, and 0.235 ns at fast, with
+       ``clk_fab`` 0.575 and 0.241 ns (R93)
+   * - ``clk_core`` insertion, flat
+     - at most 5.1 ns
+     -
+     - 3.237 ns at slow, 1.418 ns at fast (R93)
+   * - Bank clock pin drivers
+     - within 30 um, alike
+     -
+     - 16.7 to 17.6 um, sg13g2_buf_8 at all four (R93)
+   * - Profile SRAM clock pins against their capturing registers
+     - balanced
+     -
+     - -0.002 to +0.060 ns at slow, +0.39 ns in release 1.3 (R93)
+   * - Spare cells: groups, share, farthest site
+     - about 2%, 1.5% to 2.5%, 200 um
+     - 39 groups, 2.18%, 168.5 um (R93)
+     - 38 groups, 1.66%, 180.3 um (R93)
+   * - Hold buffers
+     - at most 10% of cell area
+     - 1.34% (R93)
+     - 0.89% (R93)
+   * - Idle over full-load power
+     - at most 15%, 10% bank and 13.5% top
+     - 9.29% (R93)
+     - 12.70% (R93)
+   * - Standard-cell power under load
+     - at most 28.59 mW a bank and 19.25 mW the top, 3% over release 1.3
+       (9.026 and 19.062 mW)
+     - 8.717 mW, worst of four (R93)
+     - 18.413 mW (R93)
+   * - Sign-off power, whole workload
+     - no more than release 1.2's
+     - 10.715 mW (R93)
+     - 61.532 mW (R93)
+   * - Static IR drop per rail
+     - 1.5% a level
+     - 0.018% (R93), 0.028% fed where the top's straps cross (R93)
+     - 0.118%, 1.42 mV (R93)
+   * - Utilization after global placement
+     - 52% bank, 54% top
+     - 51.9% (R93)
+     - 54.2% (R93)
+   * - Die area
+     - at most 1,520,000 um2 bank, 7,800,000 um2 top
+     - 1,516,423 um2 (R93)
+     - 7,779,715 um2 (R93)
+   * - Mutants caught, all and control
+     - at least 85% and 70%
+     - 86.7% and 85% (R93)
+     - 86.7% and 85% (R93)
+   * - Line and branch coverage
+     - at least 90%
+     - 97.5% and 97.2% (R93)
+     - 98.1% and 97.3% (R93)
+   * - Cells, without the spares
+     - about 16,000 a bank, 78,000 placed in all
+     - 15,005 synthesized, 19,666 placed and 663 spares (R93)
+     - 15,428 synthesized, 23,322 placed and 646 spares, 101,986 and 3,298
+       spares with the four banks (R93)
+
 Release 1.3.1
 -------------
 
