@@ -5,9 +5,10 @@ Bismuth-RSP integration notes
 macro in IHP SG13G2 that contains the four hardened correlator banks
 (``rsp_bank``) and the four profile SRAMs. You integrate it from the views
 that ``make views`` writes, and you drive its ports as *Bismuth-RSP
-interface* specifies. This edition describes release 1.4. Its RTL and testbench are release
-1.3.1's, and both levels are laid out again with spare cell groups (see
-Spare cells) and with the banks' clock pins moved beside the broadcast
+interface* specifies. This edition describes release 1.4.1, which is release 1.4's layout
+with one metal-only change (see ECO 2). Release 1.4's RTL and testbench are
+release 1.3.1's, and both levels are laid out again with spare cell groups
+(see Spare cells) and with the banks' clock pins moved beside the broadcast
 block, so that the eastern banks' pins lie in the gap between the profile
 SRAM columns (see Outline and pins). The layout figures come from the
 release build R93, which the clean run R94 rebuilt byte for byte, unless a
@@ -350,6 +351,60 @@ joins directly within 100 um or through the group's sg13g2_buf_2 up to
 300 um away. The spare flops have their clock pins tied, so timing tools
 report them as unclocked registers. They hold no state that a port can
 see, and they are on no scan chain.
+
+ECO 2: read-only answers (release 1.4.1)
+----------------------------------------
+
+Release 1.4.1 is release 1.4's bank and top with one functional change made
+in the metal and via layers alone, with spare cells. A ring write to a
+read-only register (ID and STATUS at the top, STATUS in each bank) is
+answered with status 3 and the register's value, where release 1.4 answers
+status 0, and ID reads 0x52535002 in place of 0x52535001. Reads, writes to
+writable registers, status 1 during a ``clk_core`` reset and status 2 for an
+unmapped address are unchanged, and every other port behaves as in release
+1.4 cycle for cycle (R99). *Bismuth-RSP interface*, Register ring, gives the
+answers. A driver that checks the ID's low byte can tell the two releases
+apart.
+
+Every cell of release 1.4 keeps its master and place, and the clock nets
+keep every wire. The changed layers are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Layers that differ from release 1.4
+   * - ``rsp_bank``
+     - Metal2, Metal3, Metal4, Via1, Via2, Via3
+   * - ``rsp_top``, its own shapes
+     - Metal2, Metal3, Metal4, Via1, Via2, Via3
+   * - ``rsp_top`` with the four banks, the masks of the change
+     - Metal2, Metal3, Metal4, Via1, Via2, Via3
+
+The spares used and left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Used
+     - Left
+   * - ``rsp_bank``
+     - 7 of group 31: NAND2, NOR2, INV, AOI21, OAI21, XOR2, MUX2
+     - 38 whole groups, and group 31's flop, second INV, XNOR2, BUF2, delay
+       cell, diode and ties
+   * - ``rsp_top``
+     - 6 of group 2 (OAI21, NAND2, NOR2, AOI21, XNOR2, MUX2) and 4 of group
+       36 (NOR2, NAND2, XOR2, XNOR2)
+     - 36 whole groups and the rest of groups 2 and 36
+
+The changed bank is pin-compatible with release 1.4's: its LEF is release
+1.4's file, and the LEF written from the changed layout has the same size
+and pins and needs no obstruction outside it (R97). Its GDS, Liberty views,
+netlist and SPEF are written again, and the top's views come from the
+changed top on the changed bank. ``make eco2-views`` writes both levels'
+views into build/eco2/views/ as ``make views`` does, and reads each back.
+The views of release 1.4 stay in build/views/.
 
 Power grid
 ----------
@@ -871,7 +926,7 @@ the other survivors.
 Open items
 ----------
 
-Check the Status section of README.rst for release 1.4's commit and its
+Check the Status section of README.rst for release 1.4.1's commit and its
 sign-off. One aim of the release stays open in signoff/pending, and the
 other items below stay open from earlier releases.
 
@@ -889,11 +944,6 @@ other items below stay open from earlier releases.
        Release 1.4.1 keeps release 1.4's tree. The fix (commit 1e25e13)
        reached 0.523 ns in a working build (R96), where the profile
        control's branch ends last, and is meant for the next full layout.
-   * - the spare cells' use
-     - not yet exercised
-     - No metal-only change has used the groups yet. The spare report
-       shows that each group has its cells, place and clock tap, which is
-       what such a change needs.
    * - the test-mode capture
      - not timed
      - A capture with ``scan_mode`` high and ``scan_en`` low is timed by
