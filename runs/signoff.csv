@@ -18,6 +18,25 @@ rsp_bank,setup_slack_ns,0.477535
 rsp_bank,synth_cells,15005
 rsp_bank,timed_endpoints,15542
 rsp_bank,wire_length_um,975353
+rsp_bank_eco2,bench_idle_end_ns,185287
+rsp_bank_eco2,bench_idle_start_ns,164287
+rsp_bank_eco2,bench_lanes,16
+rsp_bank_eco2,bench_load_end_ns,57031
+rsp_bank_eco2,bench_load_start_ns,53097
+rsp_bank_eco2,bench_slot_latency_cycles,586
+rsp_bank_eco2,cell_area_um2,383530
+rsp_bank_eco2,core_area_um2,1.46007e+06
+rsp_bank_eco2,die_area_um2,1.51642e+06
+rsp_bank_eco2,excepted_endpoints,1400
+rsp_bank_eco2,exceptions,10
+rsp_bank_eco2,hold_slack_ns,0.048929
+rsp_bank_eco2,max_delays_ns,7.1428
+rsp_bank_eco2,period_ns,7.1428
+rsp_bank_eco2,power_mw,10.7153
+rsp_bank_eco2,setup_slack_ns,0.477535
+rsp_bank_eco2,synth_cells,15072
+rsp_bank_eco2,timed_endpoints,15542
+rsp_bank_eco2,wire_length_um,975733
 rsp_top,bench_idle_end_ns,185287
 rsp_top,bench_idle_start_ns,164287
 rsp_top,bench_lanes,16
@@ -58,3 +77,23 @@ rsp_top_eco1,slot_latency_margin,84
 rsp_top_eco1,synth_cells,17174
 rsp_top_eco1,timed_endpoints,22170
 rsp_top_eco1,wire_length_um,2.9451e+06
+rsp_top_eco2,bench_idle_end_ns,185287
+rsp_top_eco2,bench_idle_start_ns,164287
+rsp_top_eco2,bench_lanes,16
+rsp_top_eco2,bench_load_end_ns,57031
+rsp_top_eco2,bench_load_start_ns,53097
+rsp_top_eco2,bench_slot_latency_cycles,586
+rsp_top_eco2,cell_area_um2,488988
+rsp_top_eco2,core_area_um2,1.36485e+06
+rsp_top_eco2,die_area_um2,7.77972e+06
+rsp_top_eco2,excepted_endpoints,713
+rsp_top_eco2,exceptions,22
+rsp_top_eco2,hold_slack_ns,0.093151
+rsp_top_eco2,max_delays_ns,7.1428
+rsp_top_eco2,period_ns,7.1428
+rsp_top_eco2,power_mw,61.5336
+rsp_top_eco2,setup_slack_ns,0.309634
+rsp_top_eco2,slot_latency_margin,84
+rsp_top_eco2,synth_cells,15388
+rsp_top_eco2,timed_endpoints,22194
+rsp_top_eco2,wire_length_um,2.88582e+06
