@@ -846,6 +846,46 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 383,530 bank, 488,988 top
+   * - R100
+     - rsp_bank, rsp_top 1.4.1
+     - 15d21e9
+     - ECO 2 working build: SIGNOFF PASS both ECO configurations with ``--record``, every own check, views
+     - +0.478 bank, +0.310 top
+     - 0
+     - +0.049 bank, +0.093 top
+     -
+     - 0
+     - 383,530 bank, 488,988 top
+   * - R99
+     - rsp_top, rsp_bank 1.4.1 RTL
+     - 7cf6c4f
+     - ECO 2 testbench: 12 runs pass, 9 bad inputs fail, lockstep 102 answers differ, coverage and mutants at the bars
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R98
+     - rsp_top 1.4.1
+     - 0060d90
+     - ECO 2 top patch: a spare tie left unloaded counted as a removed cell and a 30th rerouted net
+     - +0.296 (flow)
+     - 0
+     - +0.094 (flow)
+     -
+     -
+     - 0 cells added
+   * - R97
+     - rsp_bank 1.4.1
+     - 0060d90
+     - ECO 2 bank route: 260 um2 of Metal4 outside the released abstract; area blocked, then 0
+     - +0.456 (flow)
+     - 0
+     - +0.052 (flow)
+     -
+     - 0 on the changed nets
+     - 0 cells added
    * - R96
      - rsp_top 1.4
      - 1e25e13 (working tree)
