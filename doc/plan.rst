@@ -1710,6 +1710,17 @@ stands as the changed bank's abstract, with the new GDS and Liberty views,
 and the top's ECO reads them. The top's configuration points its ``rsp_bank``
 macro at these views and at the bank ECO's sign-off run (DR-E3).
 
+Results
+~~~~~~~
+
+The working build R100 signed off both ECO configurations with no cell
+added, moved, resized or removed, 17 and 29 nets rerouted, every clock net
+equal wire for wire, and setup, hold, flat timing, skew, insertion, power,
+idle ratio, hold buffers, IR drop, utilization and die area as in release
+1.4 (runs/r100_eco2_working.rst). The bank's first route needed Metal4
+outside the released abstract (R97, DR-53), and the top's first patch left
+a tie unloaded (R98, DR-54).
+
 Figures from runs
 -----------------
 
