@@ -11,8 +11,9 @@ release 1.3.1's, and both levels are laid out again with spare cell groups
 (see Spare cells) and with the banks' clock pins moved beside the broadcast
 block, so that the eastern banks' pins lie in the gap between the profile
 SRAM columns (see Outline and pins). The layout figures come from the
-release build R93, which the clean run R94 rebuilt byte for byte, unless a
-row names another run.
+release build R93, which the clean run R94 rebuilt byte for byte, and
+release 1.4.1's from R100, which the clean run R101 rebuilt byte for byte,
+unless a row names another run.
 runs/index.rst gives the commit of each run, and the records in runs/ give
 the reports. Sections that quote release 1.3's layouts (R78, R81) say so,
 and the function at every port is release 1.3.1's.
@@ -367,7 +368,8 @@ answers. A driver that checks the ID's low byte can tell the two releases
 apart.
 
 Every cell of release 1.4 keeps its master and place, and the clock nets
-keep every wire. The changed layers are these:
+keep every wire (``make clock-wires``, R100, R101). The changed layers are
+these (``make changed-layers``, R100, R101):
 
 .. list-table::
    :header-rows: 1

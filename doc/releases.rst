@@ -12,6 +12,12 @@ commit, its sign-off, its measured figures and what it closed and left open.
      - Clean run
      - Release bars
      - Sign-off
+   * - 1.4.1
+     - 5f6d095
+     - R101
+     - not run yet
+     - PASS of both ECO configurations (R101), with release 1.4's skew aim
+       open
    * - 1.4
      - 450fd4d
      - R94
@@ -44,6 +50,33 @@ commit, its sign-off, its measured figures and what it closed and left open.
      - R54
      - R55
      - PASS (R54, R55)
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is release 1.4's bank and top with one functional change made
+in the metal and via layers alone (ECO 2, doc/plan.rst). A ring write to a
+read-only register is answered with status 3 and the register's value, and
+ID reads 0x52535002. The RTL, testbench and model changes are patches in
+eco/ that make applies to a copy, and each level's stage connects spare
+cells (7 of one group in the bank, 10 of two groups at the top), routes only
+the 17 and 29 changed nets with every other wire held, and writes the views
+again. The bank's LEF stays release 1.4's.
+
+The working build R100 was signed off with ``--record``. Its first routes
+found two faults of the method: a bank wire outside the released abstract
+(R97, DR-53) and an unloaded spare tie that sign-off counted as a removed
+cell (R98, DR-54). The clean run R101 of commit 5f6d095 rebuilt the
+base byte for byte as R94 and the changed layouts as R100, gave SIGNOFF PASS
+for both ECO configurations with their record checks, and passed every own
+check on both.
+
+Every figure of release 1.4.1 equals release 1.4's within the measurement's
+rounding (R100): sign-off setup and hold +0.478 and +0.049 ns (bank), +0.310
+and +0.093 ns (top), flat skew 0.575 ns at slow, idle ratio 9.29% and
+12.70%, load power 8.717 and 18.414 mW, sign-off power 10.715 and
+61.534 mW. The changed masks are Metal2 to Metal4 and Via1 to Via3 at both
+levels and in the merged top. The flat skew aim of release 1.4 stays open.
 
 Release 1.4
 -----------
