@@ -15,9 +15,9 @@ commit, its sign-off, its measured figures and what it closed and left open.
    * - 1.4.1
      - 5f6d095
      - R101
-     - not run yet
-     - PASS of both ECO configurations (R101), with release 1.4's skew aim
-       open
+     - R102
+     - PASS of both ECO configurations (R101), and under the release bars
+       (R102), with release 1.4's skew aim open
    * - 1.4
      - 450fd4d
      - R94
@@ -69,7 +69,8 @@ found two faults of the method: a bank wire outside the released abstract
 cell (R98, DR-54). The clean run R101 of commit 5f6d095 rebuilt the
 base byte for byte as R94 and the changed layouts as R100, gave SIGNOFF PASS
 for both ECO configurations with their record checks, and passed every own
-check on both.
+check on both. ``signoff run --release`` passed on both ECO
+configurations of that build (R102).
 
 Every figure of release 1.4.1 equals release 1.4's within the measurement's
 rounding (R100): sign-off setup and hold +0.478 and +0.049 ns (bank), +0.310

@@ -846,6 +846,16 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 383,530 bank, 488,988 top
+   * - R102
+     - rsp_bank, rsp_top 1.4.1
+     - 5f6d095
+     - ``signoff run --release`` on both ECO configurations: PASS
+     - +0.478 bank, +0.310 top
+     - 0
+     - +0.049 bank, +0.093 top
+     -
+     - 0
+     - 383,530 bank, 488,988 top
    * - R101
      - rsp_bank, rsp_top 1.4.1
      - 5f6d095
