@@ -4,6 +4,7 @@
     "rtl/rsp_pkg.sv",
     "rtl/rsp_sync.sv",
     "rtl/rsp_reset_sync.sv",
+    "rtl/rsp_port_reset_sync.sv",
     "rtl/rsp_clock_gate.sv",
     "rtl/rsp_sram_2p.sv",
     "rtl/rsp_sram_1p.sv",
