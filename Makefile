@@ -32,7 +32,6 @@ endef
 .PHONY: help ci signoff
 help:
 	@echo "Targets: ci signoff synth-bank count-bank place-bank ci-bank equiv-bank check-floorplan-bank abstract-bank early-bank rules-bank fit-rc-bank synth-top place-top final-top early-top rules-top fit-rc"
-	@echo "ECO 2 targets: eco2-source eco2-final-bank eco2-abstract-bank eco2-final-top signoff-bank-eco2 signoff-top-eco2 eco2-checks eco2-views eco2-signoff"
 	@echo "ECO targets: eco-source eco-final signoff-eco eco-checks eco-views, with ECO_FLOW_RTL_PATCH, ECO_FLOW_REGISTERS and ECO_FLOW_SIGNOFF (tools/README.rst)"
 
 # Checks that run on every landing
@@ -40,15 +39,15 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from the checkout to GDS, its whole sign-off, the project's own
-# checks and the views of every level, then the same for the ECO 2 layouts made on
-# them. Each runs even when one before it fails.
+# checks and the views of every level. Each runs even when one before it fails.
 signoff:
 	status=0; \
 	for target in signoff-bank signoff-top checks scan-shift four-state idle-ratio bank-ir-context \
-	  views eco2-signoff; do \
+	  views; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
 
-include $(sort $(wildcard tools/*.mk))
+# ECO 2 of release 1.4.1 (tools/eco2.mk) runs at that release's commit only.
+include $(filter-out tools/eco2.mk,$(sort $(wildcard tools/*.mk)))
 -include scripts/checks.mk

@@ -28,9 +28,8 @@ check() {
 mkdir -p build/ci
 
 check model python3 -m unittest discover -s model -p 'test_*.py' -v
-check eco2-source make eco2-source
-check signoff-top signoff run signoff/rsp_top_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/rsp_top_eco2
-check signoff-bank signoff run signoff/rsp_bank_eco2.toml --only lock,design --out build/signoff-ci/rsp_bank_eco2
+check signoff-top signoff run signoff/rsp_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/rsp_top
+check signoff-bank signoff run signoff/rsp_bank.toml --only lock,design --out build/signoff-ci/rsp_bank
 check place-bank make ci-bank
 check equiv-bank make equiv-bank
 check floorplan-bank make check-floorplan-bank
