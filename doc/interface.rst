@@ -87,7 +87,13 @@ What each reset does alone
        cleared. If a round is open it is closed, and every slot still armed
        or folding ends with a result of status 4 (aborted). A slot that has
        finished folding completes normally. ``cmd_ready`` is low while the
-       ``clk_core`` side sees ``clk_smp`` in reset.
+       ``clk_core`` side sees ``clk_smp`` in reset. A descriptor that has
+       been taken but not yet handed to its bank when the ``clk_core`` side
+       sees the reset is rejected with status 5, and one already handed over
+       is armed and ends with status 4. If the status-6 group of an accepted
+       open round has not reached the banks when ``rst_smp_n`` falls, the
+       round is closed, and its status-6 result carries a tag of the
+       restarted counter, outside the window that Time base gives.
    * - ``rst_fab_n``
      - The fabric port registers are cleared: ``prf_ready`` and
        ``prf_rvalid`` are low, and a read in flight is lost. Nothing on
@@ -267,7 +273,9 @@ Time base
 
 A free-running counter on ``clk_smp``, cleared only by ``rst_smp_n``, tags
 every clk_smp cycle. A group is the four samples of one clk_smp cycle, and
-its tag is its 31-bit cycle count. Absolute sample 4t+i is sample i of the
+its tag is its 31-bit cycle count. Which group after the release of
+``rst_smp_n`` has tag 0 is not specified; the result of an open round
+(status 6) tells you where the tag stands. Absolute sample 4t+i is sample i of the
 group with tag t. Start groups, estimates and timestamps all count in this
 time base, so no synchronizer latency moves them. Timestamps are in units of
 1/128 of a sample (about 15.6 ps); a timestamp is 512 times a tag plus the
@@ -376,8 +384,9 @@ its second word):
 A descriptor is rejected, with a result of status 5, when no round is open or
 a field is out of range. Otherwise the command unit hands it to its bank as
 soon as that bank is idle and the bank's previous result has entered the
-result queue; until then ``cmd_ready`` stays low, so a descriptor for a busy
-bank waits and blocks the words behind it. A descriptor for an idle bank is
+result queue. Both words of a descriptor for a busy bank are taken, and
+``cmd_ready`` then stays low, so the word after the descriptor waits until
+the hand-over. A descriptor for an idle bank is
 handed over within 4 cycles of its second word. A bank is idle from the cycle
 in which its previous slot's result is offered at ``res_*``, or earlier.
 
@@ -390,11 +399,18 @@ between the two either outcome can occur.
 
 A handed-over slot is armed. The bank starts folding at the group whose tag
 ends in S. If the bank sees a later group first (S lies in the past, by at
-most 2^20 groups, modulo 2^21), the slot ends at once with status 3 (missed).
+most 2^20 groups, modulo 2^21), the slot ends at once with status 3 (missed):
+for an idle bank and an empty result queue, the result is offered at
+``res_*`` at most 10 ``clk_core`` cycles after the second word is accepted.
 Close round ends every slot that is still armed with status 3; a slot already
-folding goes on and finishes on live samples. The bank alone decides between
-folding and missed, so a close round that meets the start group gives exactly
-one of the two outcomes.
+folding goes on and finishes on live samples. The cancel takes the same
+registered path as the hand-over, so it meets the same bounds: a close round
+accepted at least 6 ``clk_core`` cycles before the ``clk_smp`` edge that
+samples a slot's start group ends that slot with status 3, one accepted more
+than 24 ``clk_smp`` cycles after that edge leaves it folding, and between the
+two either outcome can occur. The bank alone decides between folding and
+missed, so a close round that meets the start group gives exactly one of the
+two outcomes.
 
 Open round while a round is open starts no new round but gives another
 status-6 result. Close round while no round is open has no effect.
@@ -587,7 +603,9 @@ the next; the ring carries one frame at a time.
    * - 0
      - done
    * - 1
-     - no acknowledge: the ``clk_core`` side was in reset
+     - no acknowledge: the ``clk_core`` side was in reset. An access that
+       meets the release of ``rst_core_n`` is answered either with status 1,
+       with nothing written, or done and answered with status 0
    * - 2
      - no such register; nothing was written
    * - 3
@@ -597,9 +615,10 @@ the next; the ring carries one frame at a time.
 The registers live on ``clk_core`` and are reached through a
 request-and-acknowledge crossing that holds the data until it is
 acknowledged. A pending request opens the clock gate in front of its
-register, so an access to an idle bank completes. A node sends the first byte of its answer at most 12 clk_ring cycles after
-it receives the request's last byte, and every node between it and
-``ring_out_*`` adds two cycles.
+register, so an access to an idle bank completes. Counted from the ``clk_ring`` edge that takes the request's last byte at
+``ring_in_*`` to the edge that samples the first byte of the answer at
+``ring_out_*``, an access takes at most 20 ``clk_ring`` cycles, whichever node
+answers (12 in the node, and two for each of the four other nodes).
 A write to a read-only register (ID and STATUS at the top, STATUS in a bank)
 changes nothing. From release 1.4.1 it is answered with status 3, and its data
 bytes carry the register's value, as a read's would. Release 1.4 and earlier
@@ -646,8 +665,8 @@ Top registers (hop 0):
      - STATUS
      - read
      -
-     - 0 round open; 7:4 bank b armed or busy; 15:8 FIFO overflow count,
-       saturating at 255; 31:16 read 0
+     - 0 round open; 3:1 read 0; 7:4 bank b armed or busy; 15:8 FIFO
+       overflow count, saturating at 255; 31:16 read 0
 
 Bank registers (hop b+1):
 
@@ -669,13 +688,16 @@ Bank registers (hop b+1):
      - STATUS
      - read
      -
-     - 2:0 state: 0 idle, 1 armed, 2 folding, 3 correlating, 4 window
-       waiting for the search; 31:3 read 0
+     - 2:0 state: 0 idle, 1 armed, 2 folding, 3 correlating, including a
+       correlator that waits for the search's grant, 4 correlation done with
+       the last taps of the window still to be taken by the search; 31:3
+       read 0. At 16 lanes a bank that waits for the grant reads 3
 
-Settings take effect only between slots. The bank copies its code into the
-correlator when a slot is armed, and the search takes THRESHOLD (both its
-fields) and SCALE with a window's first tap, so a write during a slot changes
-nothing for that slot and applies to the next.
+The bank copies its code into the correlator when a slot is armed, so a
+code write applies to the slots armed after it. The search takes THRESHOLD
+(both its fields) and SCALE with a window's first tap, after the fold, so a
+write to them applies to every window whose first tap the search takes after
+it, including that of a slot that is folding when the write lands.
 
 Latency
 -------
@@ -690,8 +712,9 @@ When several banks finish at once, the search takes their windows one at a
 time, in the round-robin order of the bank numbers after the last bank
 served. A bank's window store holds one pass, so a bank that waits for the
 search computes its last two passes only after it is granted. Each further
-window therefore adds at most 450 cycles, and the k-th of four results that
-end together comes at most 670 + 450 (k - 1) cycles after the last sample.
+window therefore adds at most 450 cycles at either lane count, and the k-th
+of four results that end together comes at most 162 + 8,128/LANES +
+450 (k - 1) cycles after the last sample (670 + 450 (k - 1) at 16 lanes).
 
 Where requests meet
 -------------------
@@ -710,8 +733,9 @@ Where requests meet
      - done at once and answered; the slot in progress keeps the code it
        was armed with
    * - A slot for a busy bank
-     - ``cmd_ready`` stays low until the bank is idle and its result is
-       queued; then the slot is armed
+     - both words are taken, and ``cmd_ready`` stays low until the bank is
+       idle and its result is queued; then the slot is armed and the next
+       word is taken
    * - Close round meets a slot's start group
      - exactly one result: folded (status 0 to 2) or missed (status 3)
    * - ``res_ready`` low

@@ -270,8 +270,10 @@ live on ``clk_core`` and are reached through a request and acknowledge
 crossing that holds the data until it is acknowledged. A pending request
 opens the clock gate in front of its register, so an access to an idle bank
 completes. The code is copied into the circular register when a slot is
-armed, and the search takes THRESHOLD and SCALE with a window's first tap, so
-a setting written during a slot applies to the next one. Frames and
+armed, so a code write applies to the slots armed after it. The search takes
+THRESHOLD and SCALE with a window's first tap, so a write to them applies to
+every window whose first tap is taken after it, which includes the window
+of a slot that is still folding. Frames and
 registers are specified in Register ring in the interface specification.
 
 Latency
