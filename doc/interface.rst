@@ -35,9 +35,15 @@ Clocks and resets
      - ``ring_*``
 
 Each clock has an active-low reset port (``rst_core_n``, ``rst_fab_n``,
-``rst_smp_n``, ``rst_ring_n``). A reset asserts asynchronously and is released
-through a two-flop synchronizer in every clock domain that takes it, so its
-effect ends two or three edges of that domain's clock after the port rises.
+``rst_smp_n``, ``rst_ring_n``). A reset asserts asynchronously in its own
+domain and is released through a two-flop synchronizer in every clock domain
+that takes it, so its effect ends two or three edges of that domain's clock
+after the port rises. Where a reset also clears logic of another running
+domain (``rst_smp_n`` the ``clk_core`` side of the sample FIFO, the broadcast
+and the command port, ``rst_core_n`` the ``clk_smp`` side of the FIFO and the
+fabric port), it enters that domain as data through two flops, so it asserts
+there at the second edge of that domain's clock after the port falls, or the
+third when the fall meets the first edge's setup window.
 A reset must be held low for at least the minimum length below, which covers
 three edges of the slowest clock that synchronizes it.
 
@@ -78,22 +84,30 @@ What each reset does alone
        reset value: the round is closed, every slot in progress is dropped
        without a result, the result queue is emptied and the search
        settings and bank codes return to their reset values. Both FIFO
-       pointers are cleared. ``cmd_ready`` and ``res_valid`` are low and
-       ``prf_ready`` is low. A ring access to a ``clk_core`` register is
+       pointers are cleared. ``cmd_ready`` and ``res_valid`` are low. The
+       fabric port sees the reset at the second ``clk_fab`` edge after the
+       fall (see above), and ``prf_ready`` and ``prf_rvalid`` are low from
+       that edge. A read whose data is already registered on ``clk_core``
+       and due at the first ``clk_fab`` edge after the fall is still
+       answered. Every other read in flight, and a read taken at either of
+       the two edges, is lost. A ring access to a ``clk_core`` register is
        answered with status 1 (no acknowledge). The tag counter keeps
        counting and the profile store keeps its contents.
    * - ``rst_smp_n``
      - The sample port register, the tag counter and both FIFO pointers are
-       cleared. If a round is open it is closed, and every slot still armed
-       or folding ends with a result of status 4 (aborted). A slot that has
-       finished folding completes normally. ``cmd_ready`` is low while the
-       ``clk_core`` side sees ``clk_smp`` in reset. A descriptor that has
-       been taken but not yet handed to its bank when the ``clk_core`` side
-       sees the reset is rejected with status 5, and one already handed over
-       is armed and ends with status 4. If the status-6 group of an accepted
-       open round has not reached the banks when ``rst_smp_n`` falls, the
-       round is closed, and its status-6 result carries a tag of the
-       restarted counter, outside the window that Time base gives.
+       cleared. The ``clk_core`` side sees the reset at the second
+       ``clk_core`` edge after the fall (see above). From that edge
+       ``cmd_ready`` is low until the release, the round, if open, is
+       closed, and every slot still armed or folding ends with a result of
+       status 4 (aborted). A word taken at that edge or before is handled as
+       a command taken before the reset. A descriptor that has not been handed to its bank by then
+       is rejected with status 5, and one already handed over is armed and
+       ends with status 4. If the status-6 group of an accepted open round
+       has not reached the banks by then, the round is closed, and its
+       status-6 result carries the tag of a group of the restarted counter,
+       outside the window that Time base gives. A slot that has finished
+       folding completes normally, with its timestamp in the time base in
+       which it folded.
    * - ``rst_fab_n``
      - The fabric port registers are cleared: ``prf_ready`` and
        ``prf_rvalid`` are low, and a read in flight is lost. Nothing on
@@ -121,8 +135,9 @@ the rising edge of the reset port (or of the later of two reset ports).
      - the 4th ``clk_core`` edge
    * - ``cmd_*``
      - ``rst_smp_n``
-     - the 7th ``clk_core`` edge, because the ``clk_core`` side learns of the
-       ``clk_smp`` reset through two synchronizers in a row
+     - the 4th ``clk_core`` edge, unless an open round taken before the
+       reset still waits for its status-6 group, which is the first group
+       written after the release (see Time base)
    * - ``prf_*``
      - ``rst_fab_n``, ``rst_core_n``
      - the 4th ``clk_fab`` edge
@@ -306,7 +321,10 @@ You learn where the tag stands from the result of the open-round command
 (status 6). Its timestamp is 512 times the tag of the first group that the
 ingress passes to the banks after the command was accepted. That group was
 sampled at ``smp_*`` at most 12 clk_smp cycles before and at most 8 clk_smp
-cycles after the rising ``clk_core`` edge that accepted the command.
+cycles after the rising ``clk_core`` edge that accepted the command. From
+that edge until the status-6 result has entered the command unit's output
+register, ``cmd_ready`` is low, so this holds however long ``res_ready`` is
+held low. Only ``rst_smp_n`` breaks it (see What each reset does alone).
 
 Commands
 --------
@@ -462,6 +480,17 @@ order in which they are finished; you must match them by responder. A result
 waiting at ``res_*`` holds the search and, through it, the banks, so
 back-pressure delays later results but loses none.
 
+While the queue is full, the command unit keeps one more result in its
+output register and, behind it, one rejection, one status-6 result and one
+status-3 or status-4 result for each bank. It goes on taking commands as
+long as each has a place. No operation and close round are always taken,
+and a descriptor for an idle bank is armed as usual. One rejected descriptor
+and one open round are taken, and their results wait. ``cmd_ready`` then
+stays low after the open round until its result has moved into the output
+register, and it stays low with the second word of a descriptor held when
+that descriptor needs a place that is taken (a second rejection) or a bank
+that is busy.
+
 Processing of one slot
 ----------------------
 
@@ -518,9 +547,10 @@ With abs(x) the absolute value and all shifts arithmetic:
 10. quality: min(31, 2 max(0, b(mag[P]) - b(noise))), with b(x) the index of
     the highest set bit of x and b(0) = 0.
 
-T_S is formed from the low 21 bits S and the tag of the last group passed
-to the banks, so a result is right as long as it is produced within 2^20
-groups (8.4 ms) of its start group.
+T_S is the tag of the group that starts the fold, recorded as that group
+passes to the banks. The timestamp is therefore right however long the
+result waits, and whatever follows that group, a ``clk_smp`` reset and a new
+time base included.
 
 Profile store
 -------------
@@ -740,7 +770,7 @@ Where requests meet
      - exactly one result: folded (status 0 to 2) or missed (status 3)
    * - ``res_ready`` low
      - results wait in the queue; when it is full the search and the banks
-       wait, and commands that give a result wait at ``cmd_ready``
+       wait, and the command unit takes commands as Results describes
    * - A bank result and a search result in the same cycle
      - both enter the queue, in an order that is free
 

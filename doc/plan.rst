@@ -45,7 +45,8 @@ The design totals about 78,000 placed cells and 20 SRAMs, four in each bank
 and four at the top. The bank is instantiated four times with no parameter
 override and has no identity pins. SRAMs, clock gates and synchronizers
 are used only through the wrappers ``rsp_sram_2p``, ``rsp_sram_1p``,
-``rsp_clock_gate``, ``rsp_sync`` and ``rsp_reset_sync``. The sign-off levels
+``rsp_clock_gate``, ``rsp_sync``, ``rsp_reset_sync`` and
+``rsp_port_reset_sync``. The sign-off levels
 are named after the modules.
 
 The correlator's width is ``LANES`` in ``rsp_pkg``. A group of 16 lanes works
@@ -256,8 +257,19 @@ reset or a FIFO overflow, and a fold across it would be meaningless.
 Each open round is answered with a status-6 result whose timestamp gives the
 tag of the first group passed to the banks after the command (see Time base
 in the interface specification). The MAC learns from it where the time base
-stands, so it can choose start groups and estimates. Results enter a
-4-entry queue ahead of ``res_*``.
+stands, so it can choose start groups and estimates. From the decode of an
+open round until its status-6 result is in the command unit's output
+register, ``cmd_ready`` is held low, so under back-pressure a second open
+round waits at the port instead of inside, where it would take a much later
+tag. Results enter a 4-entry queue ahead of ``res_*``.
+
+The broadcast carries only the low 21 bits of a tag. The command unit keeps
+the upper 10 bits of each bank's start tag from the group whose low bits
+equal the slot's start, the first after the hand-over and the one that the
+bank starts its fold with, and the search forms the full tag from them. A
+timestamp therefore stays in the time base in which its slot folded, even
+when a ``clk_smp`` reset and a new round move the time base before the
+search takes the window.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -688,6 +700,11 @@ Crossings
    * - reset ports into each clock that takes them
      - ``rst_*_n``
      - ``rsp_reset_sync``, asserted at once, released after two edges
+   * - ``rst_smp_n`` into ``clk_core``, ``rst_core_n`` into ``clk_smp`` and
+       ``clk_fab``, for the FIFO, broadcast and port logic
+     - ``rst_smp_n``, ``rst_core_n``
+     - ``rsp_port_reset_sync``, as data through two flops, asserted and
+       released after two edges
 
 Each asynchronous path is bounded by set_max_delay of one ``clk_core`` period
 with set_false_path -hold. The delay bound keeps the bits of a Gray pointer
@@ -709,9 +726,20 @@ Resets
 ------
 
 Each clock has its own active-low reset port. A reset is asserted
-asynchronously and released through ``rsp_reset_sync`` in every clock domain
-and every level that takes it. The banks take ``rst_core_n`` and
-``rst_ring_n`` raw and synchronize them themselves.
+asynchronously in its own domain and released through ``rsp_reset_sync`` in
+every clock domain and every level that takes it. The banks take
+``rst_core_n`` and ``rst_ring_n`` raw and synchronize them themselves.
+
+Three resets also clear logic of another domain that keeps running:
+``rst_smp_n`` the ``clk_core`` side of the sample FIFO, the broadcast and the
+command port, and ``rst_core_n`` the ``clk_smp`` side of the FIFO, the fabric
+port and the ``clk_fab`` toggle. Each of those domains takes the other reset
+as data through two flops (``rsp_port_reset_sync``), which are cleared at
+once only by the domain's own reset. The other reset then asserts there at a
+clock edge, and no flop of a running domain, ``cmd_ready``, ``prf_ready``
+and the broadcast valids among them, changes in the middle of a cycle. The
+command unit sees ``rst_smp_n`` from the same port reset, so its ready falls
+and its round closes at one edge.
 
 A reset must be held for three periods of the slowest clock that synchronizes
 it. Every synchronizer then samples it low on at least two edges, even when
