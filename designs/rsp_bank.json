@@ -44,6 +44,7 @@
   "bench": {
     "top": "rsp_tb",
     "files": [
+      "rtl/rsp_port_reset_sync.sv",
       "rtl/rsp_magnitude.sv",
       "rtl/rsp_peak_edge.sv",
       "rtl/rsp_interpolator.sv",
