@@ -2,22 +2,22 @@ name,figure,value
 rsp_bank,bench_idle_end_ns,185287
 rsp_bank,bench_idle_start_ns,164287
 rsp_bank,bench_lanes,16
-rsp_bank,bench_load_end_ns,57031
-rsp_bank,bench_load_start_ns,53097
+rsp_bank,bench_load_end_ns,57032
+rsp_bank,bench_load_start_ns,53098
 rsp_bank,bench_slot_latency_cycles,586
-rsp_bank,cell_area_um2,383530
-rsp_bank,core_area_um2,1.46007e+06
-rsp_bank,die_area_um2,1.51642e+06
+rsp_bank,cell_area_um2,386028
+rsp_bank,core_area_um2,1.4609e+06
+rsp_bank,die_area_um2,1.51727e+06
 rsp_bank,excepted_endpoints,1400
 rsp_bank,exceptions,10
-rsp_bank,hold_slack_ns,0.048929
+rsp_bank,hold_slack_ns,0.045905
 rsp_bank,max_delays_ns,7.1428
 rsp_bank,period_ns,7.1428
-rsp_bank,power_mw,10.7152
-rsp_bank,setup_slack_ns,0.477535
-rsp_bank,synth_cells,15005
+rsp_bank,power_mw,10.8634
+rsp_bank,setup_slack_ns,0.636188
+rsp_bank,synth_cells,15072
 rsp_bank,timed_endpoints,15542
-rsp_bank,wire_length_um,975353
+rsp_bank,wire_length_um,996501
 rsp_bank_eco2,bench_idle_end_ns,185287
 rsp_bank_eco2,bench_idle_start_ns,164287
 rsp_bank_eco2,bench_lanes,16
@@ -40,23 +40,23 @@ rsp_bank_eco2,wire_length_um,975733
 rsp_top,bench_idle_end_ns,185287
 rsp_top,bench_idle_start_ns,164287
 rsp_top,bench_lanes,16
-rsp_top,bench_load_end_ns,57031
-rsp_top,bench_load_start_ns,53097
+rsp_top,bench_load_end_ns,57032
+rsp_top,bench_load_start_ns,53098
 rsp_top,bench_slot_latency_cycles,586
-rsp_top,cell_area_um2,488988
-rsp_top,core_area_um2,1.36485e+06
-rsp_top,die_area_um2,7.77972e+06
-rsp_top,excepted_endpoints,713
+rsp_top,cell_area_um2,485684
+rsp_top,core_area_um2,1.36579e+06
+rsp_top,die_area_um2,7.78503e+06
+rsp_top,excepted_endpoints,703
 rsp_top,exceptions,22
-rsp_top,hold_slack_ns,0.093151
+rsp_top,hold_slack_ns,0.09223
 rsp_top,max_delays_ns,7.1428
 rsp_top,period_ns,7.1428
-rsp_top,power_mw,61.532
-rsp_top,setup_slack_ns,0.309635
+rsp_top,power_mw,62.1311
+rsp_top,setup_slack_ns,0.208855
 rsp_top,slot_latency_margin,84
-rsp_top,synth_cells,15428
-rsp_top,timed_endpoints,22194
-rsp_top,wire_length_um,2.88325e+06
+rsp_top,synth_cells,15605
+rsp_top,timed_endpoints,22391
+rsp_top,wire_length_um,2.88155e+06
 rsp_top_eco1,bench_idle_end_ns,185287
 rsp_top_eco1,bench_idle_start_ns,164287
 rsp_top_eco1,bench_lanes,16
