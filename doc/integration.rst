@@ -599,9 +599,15 @@ Resets
 ------
 
 Each clock has its own active-low reset port. A reset asserts
-asynchronously and is released through a two-flop synchronizer in every
-clock domain and level that takes it, and the banks synchronize
-``rst_core_n`` and ``rst_ring_n`` themselves. Your resets therefore need no
+asynchronously in its own domain and is released through a two-flop
+synchronizer in every clock domain and level that takes it, and the banks
+synchronize ``rst_core_n`` and ``rst_ring_n`` themselves. Where a reset
+clears logic of another running domain (``rst_smp_n`` the ``clk_core`` side
+of the sample FIFO and the command port, ``rst_core_n`` the ``clk_smp`` side
+of the FIFO and the fabric port), it enters that domain through two flops and
+asserts there at the second edge after the port falls, so ``cmd_ready``,
+``prf_ready`` and ``prf_rvalid`` change only at an edge of their own clock
+while that clock's own reset is high. Your resets therefore need no
 relation to any clock. A reset must be held low for three periods of the
 slowest clock that synchronizes it, so that every synchronizer samples it
 low on at least two edges.
@@ -620,16 +626,20 @@ low on at least two edges.
        a result, the result queue empties, the settings and codes return to
        their reset values and both FIFO pointers clear. A ring access to a
        ``clk_core`` register is answered with status 1. The tag counter and
-       the profile store keep their contents.
+       the profile store keep their contents. ``prf_ready`` and
+       ``prf_rvalid`` are low from the second ``clk_fab`` edge after the
+       fall.
      - ``cmd_*`` on the 4th ``clk_core`` edge, ``prf_*`` on the 4th
        ``clk_fab`` edge
    * - ``rst_smp_n``
      - 25 ns
      - The sample port register, the tag counter and both FIFO pointers
-       clear. An open round closes, and every slot still armed or folding
-       ends with status 4 (aborted).
-     - ``cmd_*`` on the 7th ``clk_core`` edge, because the ``clk_core`` side
-       learns of the reset through two synchronizers in a row
+       clear. From the second ``clk_core`` edge after the fall, ``cmd_ready``
+       is low, an open round closes, and every slot still armed or folding
+       ends with status 4 (aborted). A word taken up to that edge is handled
+       as taken before the reset.
+     - ``cmd_*`` on the 4th ``clk_core`` edge, unless an open round taken
+       before the reset still waits for its status-6 group
    * - ``rst_fab_n``
      - 43 ns
      - The fabric port registers clear, and a read in flight is lost.
