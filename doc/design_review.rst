@@ -19,7 +19,10 @@ DR-S1 to DR-S4 come from the review of release 1.4's plan for spare cells,
 and rows DR-49 to DR-52 from its builds. Rows DR-E1 to DR-E5 come from the
 review of the plan of release 1.4.1, the metal-only change (ECO 2), against
 the requirements, the sign-off command's rules and ECO 1's records, and
-rows DR-53 and DR-54 from its builds.
+rows DR-53 and DR-54 from its builds. Rows DR-55 to DR-58 are faults of
+release 1.4.1's RTL found against the interface specification, each with
+its failing case, and mended in release 1.4.2; no review of a plan preceded
+them.
 
 Tests are runs of the top-level testbench, named by the plusarg that selects
 them. Flow runs are sign-off timing at the slow and fast corners and the
@@ -587,6 +590,43 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
      - Every tie of a used group keeps a load, and the edit stage refuses
        a net left with one pin.
      - sign-off's frozen figures, R98
+   * - DR-55
+     - With ``res_ready`` low for 4,000 cycles and an open round every 100
+       cycles, the seventh open round waits inside the command unit and
+       gets the tag of a group sampled 3,030 ``clk_smp`` cycles after its
+       accepting edge.
+     - serious
+     - ``cmd_ready`` is low from an open round's decode until its status-6
+       result is in the output register. The interface specification
+       states which commands are still taken while the queue is full.
+     - ``backpressure``, R103
+   * - DR-56
+     - A slot that has finished its fold when ``rst_smp_n`` falls, with an
+       open round right after it, is searched after new groups have passed
+       and gets T_S 2^21 groups low.
+     - serious
+     - The command unit records each bank's high tag bits from the start
+       group, and the search takes them.
+     - ``fifo_reset``, ``timebase +fast_wrap`` (start groups after the
+       wrap), R103, R104
+   * - DR-57
+     - ``rst_smp_n`` falling 2 ns before a ``clk_core`` edge clears
+       ``cmd_ready`` after a MAC that samples it at 3.6 ns has counted the
+       word, which the command unit then never takes. The same joined-reset
+       synchronizer clears the broadcast valids, and on ``clk_fab``
+       ``prf_ready`` and ``prf_rvalid`` for ``rst_core_n``, mid-cycle.
+     - serious
+     - ``rsp_port_reset_sync`` takes the other domain's reset as data
+       through two flops in each domain, and the command unit sees
+       ``rst_smp_n`` from that port reset.
+     - edge monitor and MAC model in the reset runs, the top's assertion,
+       R103
+   * - DR-58
+     - ``head_valid`` drives the profile SRAMs' enables and is cleared
+       asynchronously by the core reset while their clock runs.
+     - serious
+     - ``head_valid`` takes the core reset synchronously.
+     - the profile SRAM input assertion in the reset runs, R103
    * - DR-E1
      - A detailed route of the whole database rewired 312 released nets in
        ECO 1, 21 of them clock nets, and sign-off's frozen clock tree
