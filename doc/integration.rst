@@ -5,18 +5,16 @@ Bismuth-RSP integration notes
 macro in IHP SG13G2 that contains the four hardened correlator banks
 (``rsp_bank``) and the four profile SRAMs. You integrate it from the views
 that ``make views`` writes, and you drive its ports as *Bismuth-RSP
-interface* specifies. This edition describes release 1.4.1, which is release 1.4's layout
-with one metal-only change (see ECO 2). Release 1.4's RTL and testbench are
-release 1.3.1's, and both levels are laid out again with spare cell groups
-(see Spare cells) and with the banks' clock pins moved beside the broadcast
-block, so that the eastern banks' pins lie in the gap between the profile
-SRAM columns (see Outline and pins). The layout figures come from the
-release build R93, which the clean run R94 rebuilt byte for byte, and
-release 1.4.1's from R100, which the clean run R101 rebuilt byte for byte,
-unless a row names another run.
-runs/index.rst gives the commit of each run, and the records in runs/ give
-the reports. Sections that quote release 1.3's layouts (R78, R81) say so,
-and the function at every port is release 1.3.1's.
+interface* specifies. This edition describes release 1.4.2. Its RTL is
+release 1.4.1's with four faults mended (an open round under back-pressure,
+the start tag after ``rst_smp_n``, and two reset edges into running
+domains, see Resets), and both levels are laid out again from it with
+release 1.4's flow, floorplans and spare groups. Figures that come from the
+release 1.4.2 build name R104. Sections that quote release 1.4's layouts
+(R92, R93), ECO 2 (R97 to R101) or release 1.3's layouts (R78, R81) say so;
+those layouts came from the same flow and floorplans, and their figures are
+not re-measured on release 1.4.2. runs/index.rst gives the commit of each
+run, and the records in runs/ give the reports.
 
 Views
 -----
@@ -355,6 +353,9 @@ see, and they are on no scan chain.
 
 ECO 2: read-only answers (release 1.4.1)
 ----------------------------------------
+
+From release 1.4.2 these answers are built from the RTL, and the layout
+has no ECO. This section describes release 1.4.1 as it was made.
 
 Release 1.4.1 is release 1.4's bank and top with one functional change made
 in the metal and via layers alone, with spare cells. A ring write to a
@@ -938,9 +939,10 @@ the other survivors.
 Open items
 ----------
 
-Check the Status section of README.rst for release 1.4.1's commit and its
-sign-off. One aim of the release stays open in signoff/pending, and the
-other items below stay open from earlier releases.
+Check the Status section of README.rst for release 1.4.2's commit and its
+sign-off. The flat ``clk_core`` skew meets the 0.50 ns aim in release 1.4.2
+(0.404 ns at slow, 0.191 ns at fast, make clock-skew, R104), so no aim is
+open in signoff/pending. The items below stay open from earlier releases.
 
 .. list-table::
    :header-rows: 1
@@ -948,14 +950,6 @@ other items below stay open from earlier releases.
    * - Item
      - Figure
      - Note
-   * - the flat ``clk_core`` skew
-     - 0.575 ns at slow against the release's 0.50 ns aim, 0.235 ns at
-       fast (make clock-skew, R93)
-     - Inside the 0.6 ns limit. The antenna diodes at the bank clock pins
-       kept the routed balance from shortening the late banks (DR-52).
-       Release 1.4.1 keeps release 1.4's tree. The fix (commit 1e25e13)
-       reached 0.523 ns in a working build (R96), where the profile
-       control's branch ends last, and is meant for the next full layout.
    * - the test-mode capture
      - not timed
      - A capture with ``scan_mode`` high and ``scan_en`` low is timed by

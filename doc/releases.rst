@@ -12,6 +12,11 @@ commit, its sign-off, its measured figures and what it closed and left open.
      - Clean run
      - Release bars
      - Sign-off
+   * - 1.4.2
+     - d74b48f
+     - R105
+     - R106
+     - see Release 1.4.2
    * - 1.4.1
      - 5f6d095
      - R101
@@ -50,6 +55,31 @@ commit, its sign-off, its measured figures and what it closed and left open.
      - R54
      - R55
      - PASS (R54, R55)
+
+Release 1.4.2
+-------------
+
+Release 1.4.2 mends four faults of release 1.4.1's RTL and lays both levels
+out again from rtl/, which now holds release 1.4.1's read-only answers, with
+release 1.4's flow, floorplans and spare groups (DR-55 to DR-58, R103). An
+open round no longer waits inside the command unit behind a status-6 result,
+a slot's start tag keeps the time base of its start group, ``rst_smp_n``
+and ``rst_core_n`` reach the other domains' port logic only at those
+domains' clock edges, and the profile SRAMs' enable takes the core reset
+synchronously. The ID register still reads 0x52535002. Each fault has a
+test that fails on release 1.4.1's RTL, and the RTL asserts the clock-edge
+rule on the profile SRAM inputs, ``cmd_ready`` and the broadcast valids.
+
+The working build R104 was signed off with ``--record``: the bank's run at
+57d2adb passed all but gatesim, which an assertion firing at time zero
+failed and which passed alone after the fix, and the top's at bdfb729 passed
+all but levels. Its figures: sign-off setup and hold +0.636 and +0.046 ns
+(bank), +0.209 and +0.092 ns (top), flat setup +0.209 ns and hold
++0.046 ns, flat ``clk_core`` skew 0.404 ns at slow and 0.191 ns at fast
+with 2.677 ns insertion, which meets release 1.4's 0.50 ns aim, idle ratio
+8.57% and 11.52%, load power 8.978 and 18.888 mW, sign-off power 10.863 and
+62.131 mW, hold buffers 1.41% and 0.67%, utilization 51.9% and 54.4%, and
+dies of 1,517,270 and 7,785,000 um2.
 
 Release 1.4.1
 -------------
@@ -767,7 +797,8 @@ build folder:
 .. code-block:: sh
 
    git clone REPOSITORY rsp && cd rsp && git checkout COMMIT
-   make signoff     # 179ad51 (1.3.1), 19f5009 (1.3), 09fac9f (1.2), 43fe368 (1.1), 6f99531 (1.0)
+   make signoff     # d74b48f (1.4.2), 5f6d095 (1.4.1, ECO 2 included), 450fd4d (1.4),
+                    # 179ad51 (1.3.1), 19f5009 (1.3), 09fac9f (1.2), 43fe368 (1.1), 6f99531 (1.0)
 
 The signoff command's lock must lie beside the clone, as for any run. The
 lock now holds release 1.3's RTL and the specification's limits (31 files)

@@ -846,6 +846,26 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 383,530 bank, 488,988 top
+   * - R104
+     - rsp_bank, rsp_top 1.4.2
+     - 57d2adb bank, bdfb729 top
+     - whole sign-off with ``--record``: bank 28 passed (gatesim fixed, then 24/24 alone), top 29 passed (levels on that bank run); own checks and views pass; flat skew 0.404 ns
+     - +0.636 bank, +0.209 top
+     - 0
+     - +0.046 bank, +0.092 top
+     -
+     - 0
+     - 386,028 bank, 485,684 top
+   * - R103
+     - rsp_top 1.4.2 RTL
+     - df4feab to c3b7367
+     - the four mended faults, their tests failing on release 1.4.1's RTL, and the RTL assertions
+     -
+     -
+     -
+     -
+     -
+     -
    * - R102
      - rsp_bank, rsp_top 1.4.1
      - 5f6d095
