@@ -16,7 +16,7 @@ commit, its sign-off, its measured figures and what it closed and left open.
      - d74b48f
      - R105
      - R106
-     - see Release 1.4.2
+     - PASS at both levels (R105)
    * - 1.4.1
      - 5f6d095
      - R101
@@ -79,7 +79,11 @@ all but levels. Its figures: sign-off setup and hold +0.636 and +0.046 ns
 with 2.677 ns insertion, which meets release 1.4's 0.50 ns aim, idle ratio
 8.57% and 11.52%, load power 8.978 and 18.888 mW, sign-off power 10.863 and
 62.131 mW, hold buffers 1.41% and 0.67%, utilization 51.9% and 54.4%, and
-dies of 1,517,270 and 7,785,000 um2.
+dies of 1,517,270 and 7,785,000 um2. The clean run R105 of commit d74b48f
+rebuilt both DEFs byte for byte (bank 2f7f7f38, top 59cbf288), gave SIGNOFF
+PASS at both levels with the record check, with mutants at 26 of 30 and 16
+of 20 (bank) and 27 of 30 and 17 of 20 (top), and passed every own check
+and the views.
 
 Release 1.4.1
 -------------

@@ -846,6 +846,16 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 383,530 bank, 488,988 top
+   * - R105
+     - rsp_bank, rsp_top 1.4.2
+     - d74b48f
+     - clean ``make signoff``: bank and top PASS with the record, every own check and the views pass, DEFs equal to R104
+     - +0.636 bank, +0.209 top
+     - 0
+     - +0.046 bank, +0.092 top
+     -
+     - 0
+     - 386,028 bank, 485,684 top
    * - R104
      - rsp_bank, rsp_top 1.4.2
      - 57d2adb bank, bdfb729 top
