@@ -963,4 +963,7 @@ open in signoff/pending. The items below stay open from earlier releases.
        no round is open during its resets. The ``ring`` reads show a held
        read gate of the top's node only through THRESHOLD under
        ``rst_core_n``, and a fault in one node alone was not simulated.
-       Four mutants of the top survive (tb/README.rst, Mutants).
+       The reset-edge checks give a reset that falls on an edge one edge
+       more, cannot meet a synchronizer's setup window in RTL simulation,
+       and are off in test mode. Three mutants of the top survive in each
+       draw (tb/README.rst, Mutants).
