@@ -16,7 +16,8 @@ commit, its sign-off, its measured figures and what it closed and left open.
      - d74b48f
      - R105
      - R106
-     - PASS at both levels (R105)
+     - PASS at both levels (R105); release bars PASS on the bank (R106),
+       not run on the top
    * - 1.4.1
      - 5f6d095
      - R101

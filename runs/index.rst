@@ -846,6 +846,16 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 383,530 bank, 488,988 top
+   * - R106
+     - rsp_bank 1.4.2
+     - d74b48f
+     - ``signoff run --release`` on the clean build: bank PASS, release true; top not run
+     - +0.636
+     - 0
+     - +0.046
+     -
+     - 0
+     - 386,028
    * - R105
      - rsp_bank, rsp_top 1.4.2
      - d74b48f
