@@ -627,9 +627,11 @@ low on at least two edges.
        a result, the result queue empties, the settings and codes return to
        their reset values and both FIFO pointers clear. A ring access to a
        ``clk_core`` register is answered with status 1. The tag counter and
-       the profile store keep their contents. ``prf_ready`` and
-       ``prf_rvalid`` are low from the second ``clk_fab`` edge after the
-       fall.
+       the profile store keep their contents. ``prf_ready`` falls at the
+       second ``clk_fab`` edge after the fall, so the port takes reads at
+       the first two edges and at none after them. Every read taken before
+       it falls is answered with its word as usual, the last in the cycle
+       after the fourth edge, so no read is lost.
      - ``cmd_*`` on the 4th ``clk_core`` edge, ``prf_*`` on the 4th
        ``clk_fab`` edge
    * - ``rst_smp_n``
@@ -640,7 +642,8 @@ low on at least two edges.
        ends with status 4 (aborted). A word taken up to that edge is handled
        as taken before the reset.
      - ``cmd_*`` on the 4th ``clk_core`` edge, unless an open round taken
-       before the reset still waits for its status-6 group
+       before the reset still waits for its status-6 group: then on the
+       17th, if the output register can take its result
    * - ``rst_fab_n``
      - 43 ns
      - The fabric port registers clear, and a read in flight is lost.

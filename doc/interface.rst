@@ -86,12 +86,13 @@ What each reset does alone
        settings and bank codes return to their reset values. Both FIFO
        pointers are cleared. ``cmd_ready`` and ``res_valid`` are low. The
        fabric port sees the reset at the second ``clk_fab`` edge after the
-       fall (see above), and ``prf_ready`` and ``prf_rvalid`` are low from
-       that edge. A read whose data is already registered on ``clk_core``
-       and due at the first ``clk_fab`` edge after the fall is still
-       answered. Every other read in flight, and a read taken at either of
-       the two edges, is lost. A ring access to a ``clk_core`` register is
-       answered with status 1 (no acknowledge). The tag counter keeps
+       fall (see above), and ``prf_ready`` falls at that edge: the port
+       takes reads at the first two edges after the fall and at none after
+       them. Every read in flight at the fall or taken at those edges is
+       answered with its word as usual (see Profile store), the last in
+       the cycle after the fourth edge, so no read is lost. ``prf_rvalid``
+       then stays low until the release. A ring access to a ``clk_core``
+       register is answered with status 1 (no acknowledge). The tag counter keeps
        counting and the profile store keeps its contents.
    * - ``rst_smp_n``
      - The sample port register, the tag counter and both FIFO pointers are
@@ -137,7 +138,15 @@ the rising edge of the reset port (or of the later of two reset ports).
      - ``rst_smp_n``
      - the 4th ``clk_core`` edge, unless an open round taken before the
        reset still waits for its status-6 group, which is the first group
-       written after the release (see Time base)
+       written after the release (see Time base). That group is written at
+       the 6th ``clk_smp`` edge after the release (two edges of the release
+       synchronizer, two of the round-open level's synchronizer and one of
+       the write stage), its result enters the output register at the 6th
+       ``clk_core`` edge after that write, and the word is taken two edges
+       later: at the 13th to 15th ``clk_core`` edge after the release, and
+       at the latest the 17th when the release or the write pointer meets
+       a setup window, provided the output register can take the result
+       (see Results)
    * - ``prf_*``
      - ``rst_fab_n``, ``rst_core_n``
      - the 4th ``clk_fab`` edge
@@ -483,7 +492,7 @@ back-pressure delays later results but loses none.
 While the queue is full, the command unit keeps one more result in its
 output register and, behind it, one rejection, one status-6 result and one
 status-3 or status-4 result for each bank. It goes on taking commands as
-long as each has a place. No operation and close round are always taken,
+long as each has a place. No operation and close round need no place,
 and a descriptor for an idle bank is armed as usual. One rejected descriptor
 and one open round are taken, and their results wait. ``cmd_ready`` then
 stays low after the open round until its result has moved into the output

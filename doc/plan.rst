@@ -775,6 +775,19 @@ the core side gives no acknowledge and to drop a request in flight. The
 ingress write side and the fabric port also take it, to clear the write
 pointer and to hold ``prf_ready`` low.
 
+``prf_ready`` falls at the second ``clk_fab`` edge after ``rst_core_n``
+falls, so the fabric port takes reads at the first two edges. The logic
+that serves a read (the ``clk_fab`` toggle, the ``clk_core`` phase and
+write-slot flops, and the issued and data valids) takes the core reset two
+``clk_fab`` edges after the port, by a two-flop delay of the port's
+synchronized reset, and leaves it with the port. So every read taken before
+``prf_ready`` falls, in flight at the fall or not, is answered with its
+word, the last in the cycle after the fourth edge.
+``prf_rvalid`` is cleared by ``rst_fab_n`` alone, through a ``clk_fab``
+reset synchronizer of its own. An assertion in the profile unit checks that
+the serving logic's reset never meets a read taken, issued or waiting for
+``clk_fab``.
+
 Flops that feed an SRAM or another clock domain that may still be running
 take their reset synchronously, from the synchronizer of their own domain,
 or hold data with no reset at all. Examples are the SRAM address, data and
