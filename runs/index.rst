@@ -846,6 +846,16 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 383,530 bank, 488,988 top
+   * - R107
+     - rsp_top 1.4.3 RTL
+     - 81e22b1 to c82810e
+     - fabric reads answered across ``rst_core_n``; the new check in ``reset_min`` fails on release 1.4.2's RTL and the twelve runs pass
+     -
+     -
+     -
+     -
+     -
+     -
    * - R106
      - rsp_bank 1.4.2
      - d74b48f
