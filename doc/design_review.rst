@@ -22,7 +22,8 @@ the requirements, the sign-off command's rules and ECO 1's records, and
 rows DR-53 and DR-54 from its builds. Rows DR-55 to DR-58 are faults of
 release 1.4.1's RTL found against the interface specification, each with
 its failing case, and mended in release 1.4.2; no review of a plan preceded
-them.
+them. Row DR-59 is a fault of release 1.4.2's RTL found the same way and
+mended in release 1.4.3.
 
 Tests are runs of the top-level testbench, named by the plusarg that selects
 them. Flow runs are sign-off timing at the slow and fast corners and the
@@ -627,6 +628,17 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
      - serious
      - ``head_valid`` takes the core reset synchronously.
      - the profile SRAM input assertion in the reset runs, R103
+   * - DR-59
+     - Full-rate fabric reads with ``rst_core_n`` alone falling for 120 ns
+       at any phase of ``clk_fab``: the port takes the reads at the first
+       two ``clk_fab`` edges after the fall and never answers them, nor the
+       reads in flight at the fall.
+     - serious
+     - The logic that serves a read takes the core reset two ``clk_fab``
+       edges after the port closes, and ``prf_rvalid`` only the fabric
+       reset, so every read taken is answered.
+     - ``reset_min`` (13 falls over the ``clk_fab`` period), the profile
+       unit's assertion, R107
    * - DR-E1
      - A detailed route of the whole database rewired 312 released nets in
        ECO 1, 21 of them clock nets, and sign-off's frozen clock tree
