@@ -637,8 +637,7 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
      - The logic that serves a read takes the core reset two ``clk_fab``
        edges after the port closes, and ``prf_rvalid`` only the fabric
        reset, so every read taken is answered.
-     - ``reset_min`` (13 falls over the ``clk_fab`` period), the profile
-       unit's assertion, R107
+     - ``reset_min`` (13 falls over the ``clk_fab`` period), R107
    * - DR-E1
      - A detailed route of the whole database rewired 312 released nets in
        ECO 1, 21 of them clock nets, and sign-off's frozen clock tree

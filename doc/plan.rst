@@ -784,9 +784,7 @@ synchronized reset, and leaves it with the port. So every read taken before
 ``prf_ready`` falls, in flight at the fall or not, is answered with its
 word, the last in the cycle after the fourth edge.
 ``prf_rvalid`` is cleared by ``rst_fab_n`` alone, through a ``clk_fab``
-reset synchronizer of its own. An assertion in the profile unit checks that
-the serving logic's reset never meets a read taken, issued or waiting for
-``clk_fab``.
+reset synchronizer of its own.
 
 Flops that feed an SRAM or another clock domain that may still be running
 take their reset synchronously, from the synchronizer of their own domain,

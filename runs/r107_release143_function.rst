@@ -13,10 +13,16 @@ them.
 The serving logic now takes the core reset two ``clk_fab`` edges after the
 port closes, through a two-flop delay of the port's synchronized reset, and
 leaves it with the port (81e22b1). ``prf_rvalid`` is cleared by
-``rst_fab_n`` alone, through a new ``clk_fab`` reset synchronizer. An
-assertion in ``rsp_profile`` fails when the serving logic's reset meets a
-read that is taken, issued or waiting for ``clk_fab``; with the delay
-removed it fires 32 times in ``reset_min`` while the old bench still passes.
+``rst_fab_n`` alone, through a new ``clk_fab`` reset synchronizer.
+
+An assertion in ``rsp_profile`` that failed when the serving logic's reset
+met a read taken, issued or waiting for ``clk_fab`` fired 32 times in
+``reset_min`` with the delay removed, while the old bench still passed. It
+was removed again (5212aed and the commit after it): gate-level simulation
+from random starts fired it at the first edges, before any reset had acted,
+and a guard that waited for the port to open needed a state variable and a
+sampled value outside the assertion, which the sign-off's RTL reader
+rejects. The bench's check below judges the same property at the ports.
 
 Test
 ----
