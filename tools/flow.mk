@@ -6,6 +6,9 @@ EQCHECK ?= eqcheck
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
+# Extra options of every whole sign-off run (--release for the release bars)
+SIGNOFF_FLAGS ?=
+
 # Bank sources, package first
 BANK_RTL := $(addprefix rtl/,rsp_pkg.sv rsp_bank.sv rsp_reset_sync.sv rsp_clock_gate.sv \
   rsp_slot_control.sv rsp_fold.sv rsp_sram_2p.sv rsp_correlator.sv rsp_lane.sv \
@@ -238,7 +241,7 @@ abstract-bank-run:
 
 # Whole sign-off of the routed bank
 signoff-bank: abstract-bank
-	$(SIGNOFF) run signoff/rsp_bank.toml -j $(THREADS) --out $(BUILD)/signoff-bank
+	$(SIGNOFF) run signoff/rsp_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-bank
 
 # Sign-off's early checks on the globally placed DEF, the stage that CI reaches
 early-bank: place-global-bank

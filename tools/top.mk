@@ -166,4 +166,4 @@ final-top-run:
 	  openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/rsp_top/picture.tcl > $(TOP_DIR)/picture_routed.log 2>&1
 
 signoff-top: final-top
-	signoff run signoff/rsp_top.toml -j $(TOP_THREADS) --out build/signoff-top
+	signoff run signoff/rsp_top.toml -j $(TOP_THREADS) $(SIGNOFF_FLAGS) --out build/signoff-top
