@@ -846,6 +846,16 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 383,530 bank, 488,988 top
+   * - R108
+     - rsp_bank, rsp_top 1.4.3
+     - 9fa872b
+     - bank whole sign-off PASS with the record, top whole sign-off PASS with ``--record``; own checks and views pass; flat skew 0.361 ns
+     - +0.636 bank, +0.347 top
+     - 0
+     - +0.046 bank, +0.055 top
+     -
+     - 0
+     - 386,028 bank, 489,946 top
    * - R107
      - rsp_top 1.4.3 RTL
      - 81e22b1 to c82810e
