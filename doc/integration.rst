@@ -5,15 +5,15 @@ Bismuth-RSP integration notes
 macro in IHP SG13G2 that contains the four hardened correlator banks
 (``rsp_bank``) and the four profile SRAMs. You integrate it from the views
 that ``make views`` writes, and you drive its ports as *Bismuth-RSP
-interface* specifies. This edition describes release 1.4.2. Its RTL is
-release 1.4.1's with four faults mended (an open round under back-pressure,
-the start tag after ``rst_smp_n``, and two reset edges into running
-domains, see Resets), and both levels are laid out again from it with
-release 1.4's flow, floorplans and spare groups. Figures that come from the
-release 1.4.2 build name R104. Sections that quote release 1.4's layouts
-(R92, R93), ECO 2 (R97 to R101) or release 1.3's layouts (R78, R81) say so;
+interface* specifies. This edition describes release 1.4.3. Its RTL is
+release 1.4.2's with one fault mended (reads that the fabric port took
+after ``rst_core_n`` fell went unanswered, see Resets), and the top is laid
+out again from it with release 1.4's flow, floorplan and spare groups. The
+bank is release 1.4.2's, unchanged. Figures that come from the release
+1.4.3 build name R108. Sections that quote release 1.4's layouts (R92,
+R93), ECO 2 (R97 to R101) or release 1.3's layouts (R78, R81) say so;
 those layouts came from the same flow and floorplans, and their figures are
-not re-measured on release 1.4.2. runs/index.rst gives the commit of each
+not re-measured on release 1.4.3. runs/index.rst gives the commit of each
 run, and the records in runs/ give the reports.
 
 Views
@@ -942,9 +942,9 @@ the other survivors.
 Open items
 ----------
 
-Check the Status section of README.rst for release 1.4.2's commit and its
-sign-off. The flat ``clk_core`` skew meets the 0.50 ns aim in release 1.4.2
-(0.404 ns at slow, 0.191 ns at fast, make clock-skew, R104), so no aim is
+Check the Status section of README.rst for release 1.4.3's commit and its
+sign-off. The flat ``clk_core`` skew meets the 0.50 ns aim in release 1.4.3
+(0.361 ns at slow, 0.167 ns at fast, make clock-skew, R108), so no aim is
 open in signoff/pending. The items below stay open from earlier releases.
 
 .. list-table::
@@ -968,5 +968,8 @@ open in signoff/pending. The items below stay open from earlier releases.
        ``rst_core_n``, and a fault in one node alone was not simulated.
        The reset-edge checks give a reset that falls on an edge one edge
        more, cannot meet a synchronizer's setup window in RTL simulation,
-       and are off in test mode. Three mutants of the top survive in each
-       draw (tb/README.rst, Mutants).
+       and are off in test mode. The fabric-read check under
+       ``rst_core_n`` keeps every fall at least 0.119 ns from a clock
+       edge, so a fall in the first edge's setup window is not reached, and
+       runs with ``scan_mode`` low. Four of the top's 30 drawn mutants and
+       three of its 20 control mutants survive (tb/README.rst, Mutants).

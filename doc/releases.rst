@@ -12,6 +12,11 @@ commit, its sign-off, its measured figures and what it closed and left open.
      - Clean run
      - Release bars
      - Sign-off
+   * - 1.4.3
+     - f0109ca
+     - R109
+     - R109
+     - @@SIGNOFF@@
    * - 1.4.2
      - d74b48f
      - R105
@@ -56,6 +61,32 @@ commit, its sign-off, its measured figures and what it closed and left open.
      - R54
      - R55
      - PASS (R54, R55)
+
+Release 1.4.3
+-------------
+
+Release 1.4.3 mends one fault of release 1.4.2's RTL (DR-59, R107) and lays
+the top out again from it, with release 1.4's flow, floorplan and spare
+groups. The bank's RTL and layout are release 1.4.2's. The fabric port took
+reads at the first two ``clk_fab`` edges after ``rst_core_n`` fell, because
+the core reset reaches ``clk_fab`` through two flops, but the logic that
+serves a read took the reset at once, so those reads and the reads in flight
+were never answered. That logic now takes the core reset two ``clk_fab``
+edges after the port closes, and ``prf_rvalid`` takes only the fabric reset.
+The ``reset_min`` run drops ``rst_core_n`` 13 times over the ``clk_fab``
+period during full-rate reads and fails on release 1.4.2's RTL. The
+interface specification also bounds the command port after ``rst_smp_n``
+behind an open round and corrects the full-queue rule for no operation and
+close round, both without a change of the design.
+
+The working build R108 was signed off with ``--record`` at 9fa872b (bank 30
+passed with the record check, top 30 passed). Its top: sign-off setup and
+hold +0.347 and +0.055 ns, flat setup +0.347 ns and hold +0.042 ns, flat
+``clk_core`` skew 0.361 ns at slow and 0.167 ns at fast with 3.034 ns
+insertion, idle ratio 12.99%, load power 18.882 mW, sign-off power
+62.333 mW, hold buffers 0.62%, utilization 54.4% and a die of 7,785,032 um2.
+The bank's figures are release 1.4.2's. Mutants: 26 of 30 and 17 of 20 at
+both levels. @@CLEAN@@
 
 Release 1.4.2
 -------------
