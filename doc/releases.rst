@@ -16,7 +16,8 @@ commit, its sign-off, its measured figures and what it closed and left open.
      - f0109ca
      - R109
      - R109
-     - @@SIGNOFF@@
+     - working build PASS at both levels (R108); the clean run under the
+       release bars (R109) has not finished
    * - 1.4.2
      - d74b48f
      - R105
@@ -86,7 +87,8 @@ hold +0.347 and +0.055 ns, flat setup +0.347 ns and hold +0.042 ns, flat
 insertion, idle ratio 12.99%, load power 18.882 mW, sign-off power
 62.333 mW, hold buffers 0.62%, utilization 54.4% and a die of 7,785,032 um2.
 The bank's figures are release 1.4.2's. Mutants: 26 of 30 and 17 of 20 at
-both levels. @@CLEAN@@
+both levels. The clean run R109 of
+commit f0109ca under the release bars has not finished.
 
 Release 1.4.2
 -------------
