@@ -1,5 +1,5 @@
 R108: Release 1.4.3 laid out again and signed off in the working build
-=====================================================================
+======================================================================
 
 The top was laid out from rtl/ at 9fa872b with release 1.4's flow,
 floorplan and spare groups unchanged, in about six minutes. The bank's RTL
