@@ -16,8 +16,7 @@ commit, its sign-off, its measured figures and what it closed and left open.
      - f0109ca
      - R109
      - R109
-     - working build PASS at both levels (R108); the clean run under the
-       release bars (R109) has not finished
+     - PASS at both levels under the release bars (R109)
    * - 1.4.2
      - d74b48f
      - R105
@@ -88,7 +87,10 @@ insertion, idle ratio 12.99%, load power 18.882 mW, sign-off power
 62.333 mW, hold buffers 0.62%, utilization 54.4% and a die of 7,785,032 um2.
 The bank's figures are release 1.4.2's. Mutants: 26 of 30 and 17 of 20 at
 both levels. The clean run R109 of
-commit f0109ca under the release bars has not finished.
+commit f0109ca, ``make signoff SIGNOFF_FLAGS=--release``, rebuilt both DEFs
+byte for byte (bank 2f7f7f38, top 2702a505), gave SIGNOFF PASS at both
+levels under the release bars with the record check, and passed every own
+check and the views.
 
 Release 1.4.2
 -------------

@@ -846,6 +846,16 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 383,530 bank, 488,988 top
+   * - R109
+     - rsp_bank, rsp_top 1.4.3
+     - f0109ca
+     - clean ``make signoff SIGNOFF_FLAGS=--release``: bank and top PASS under the release bars with the record, every own check and the views pass, DEFs equal to R108
+     - +0.636 bank, +0.347 top
+     - 0
+     - +0.046 bank, +0.055 top
+     -
+     - 0
+     - 386,028 bank, 489,946 top
    * - R108
      - rsp_bank, rsp_top 1.4.3
      - 9fa872b
