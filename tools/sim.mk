@@ -34,7 +34,8 @@ IDLE_LIMIT_PCT := 15
 
 export POPPY SIM_THREADS SIM_MODELS
 
-.PHONY: sim-netlist-bank sim-netlist-bank-run sim-netlist-top sim-netlist-top-run scan-shift four-state idle-ratio power-study rtl-lockstep bench-lockstep
+.PHONY: sim-netlist-bank sim-netlist-bank-run sim-netlist-top sim-netlist-top-run scan-shift four-state idle-ratio power-study rtl-lockstep bench-lockstep \
+  reset-skew
 
 # Write the netlist and chain record of each level from a copy of its newest layout
 sim-netlist-bank:
@@ -145,3 +146,14 @@ bench-lockstep:
 	LOCKSTEP_DIR=$(SIM_DIR)/bench_lockstep LOCKSTEP_RELEASE=HEAD LOCKSTEP_RTL=$(LOCKSTEP_RTL) \
 	  LOCKSTEP_BENCH=$(LOCKSTEP_BENCH) LOCKSTEP_JOBS=$(LOCKSTEP_JOBS) LOCKSTEP_SIM=tools/sim/lockstep_run.sh \
 	  scripts/rtl_lockstep.sh
+
+# Run the reset tests with each reset synchronizer, and then all of them, taking
+# their input an edge late. SKEW_RTL_FILES names another RTL file list.
+SKEW_JOBS ?= 8
+SKEW_TESTS ?= reset_min reset_alone profile fifo_reset ring
+SKEW_RTL_FILES ?=
+SKEW_INSTANCES ?=
+
+reset-skew:
+	SKEW_WORK=$(SIM_DIR)/reset_skew SKEW_JOBS=$(SKEW_JOBS) SKEW_TESTS="$(SKEW_TESTS)" \
+	  SKEW_RTL_FILES=$(SKEW_RTL_FILES) SKEW_INSTANCES="$(SKEW_INSTANCES)" tools/sim/reset_skew.sh
