@@ -606,10 +606,13 @@ synchronize ``rst_core_n`` and ``rst_ring_n`` themselves. Where a reset
 clears logic of another running domain (``rst_smp_n`` the ``clk_core`` side
 of the sample FIFO and the command port, ``rst_core_n`` the ``clk_smp`` side
 of the FIFO and the fabric port), it enters that domain through two flops and
-asserts there at the second edge after the port falls, so ``cmd_ready``,
+asserts there at the second edge after the port falls, or the third when
+the fall meets the first edge's setup window, so ``cmd_ready``,
 ``prf_ready`` and ``prf_rvalid`` change only at an edge of their own clock
-while that clock's own reset is high. Your resets therefore need no
-relation to any clock. A reset must be held low for three periods of the
+while that clock's own reset is high. The top samples each reset port with
+one synchronizer in each clock domain, so all of a domain's logic sees the
+change at the same edge. Your resets therefore need no relation to any
+clock. A reset must be held low for three periods of the
 slowest clock that synchronizes it, so that every synchronizer samples it
 low on at least two edges.
 
@@ -631,7 +634,10 @@ low on at least two edges.
        second ``clk_fab`` edge after the fall, so the port takes reads at
        the first two edges and at none after them. Every read taken before
        it falls is answered with its word as usual, the last in the cycle
-       after the fourth edge, so no read is lost.
+       after the fourth edge, so no read is lost. When the fall meets the
+       setup window of the first edge, ``prf_ready`` falls at the third
+       edge, the port takes its last read there, and that read is answered
+       in the cycle after the fifth edge, so again no read is lost.
      - ``cmd_*`` on the 4th ``clk_core`` edge, ``prf_*`` on the 4th
        ``clk_fab`` edge
    * - ``rst_smp_n``
@@ -656,7 +662,8 @@ low on at least two edges.
      - ``ring_in_*`` on the 4th ``clk_ring`` edge
 
 The edges are counted from the rising edge of the reset port, or of the
-later one where two resets hold a port. You may offer a transfer during the
+later one where two resets hold a port. When that rise meets the setup
+window of the first edge, the 4th edge becomes the 5th. You may offer a transfer during the
 reset, and no port accepts one while the logic behind it is in reset. With
 ``scan_mode`` high and ``scan_en`` low each synchronized reset follows its
 port, so each limit is two edges shorter.

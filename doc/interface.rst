@@ -43,7 +43,10 @@ domain (``rst_smp_n`` the ``clk_core`` side of the sample FIFO, the broadcast
 and the command port, ``rst_core_n`` the ``clk_smp`` side of the FIFO and the
 fabric port), it enters that domain as data through two flops, so it asserts
 there at the second edge of that domain's clock after the port falls, or the
-third when the fall meets the first edge's setup window.
+third when the fall meets the first edge's setup window. In the top each
+reset port is sampled by one synchronizer in each clock domain, and logic
+that two resets clear takes the AND of both synchronizers' outputs, so all
+of a domain's logic sees a change of a reset port at the same edge.
 A reset must be held low for at least the minimum length below, which covers
 three edges of the slowest clock that synchronizes it.
 
@@ -90,8 +93,11 @@ What each reset does alone
        takes reads at the first two edges after the fall and at none after
        them. Every read in flight at the fall or taken at those edges is
        answered with its word as usual (see Profile store), the last in
-       the cycle after the fourth edge, so no read is lost. ``prf_rvalid``
-       then stays low until the release. A ring access to a ``clk_core``
+       the cycle after the fourth edge, so no read is lost. When the fall
+       meets the setup window of the first edge, the port sees it at the
+       third edge instead: it takes its last read at the third edge, the
+       last answer comes in the cycle after the fifth edge, and again no
+       read is lost. ``prf_rvalid`` then stays low until the release. A ring access to a ``clk_core``
        register is answered with status 1 (no acknowledge). The tag counter keeps
        counting and the profile store keeps its contents.
    * - ``rst_smp_n``
@@ -124,6 +130,8 @@ No port accepts a transfer while the logic behind it is in reset:
 bytes at ``ring_in_*`` are ignored. You may offer a transfer during the
 reset; it is accepted at the latest at the edge given below, counted from
 the rising edge of the reset port (or of the later of two reset ports).
+When that rise meets the setup window of the first edge, the 4th edge in
+this table becomes the 5th.
 
 .. list-table::
    :header-rows: 1

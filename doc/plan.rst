@@ -734,12 +734,28 @@ Three resets also clear logic of another domain that keeps running:
 ``rst_smp_n`` the ``clk_core`` side of the sample FIFO, the broadcast and the
 command port, and ``rst_core_n`` the ``clk_smp`` side of the FIFO, the fabric
 port and the ``clk_fab`` toggle. Each of those domains takes the other reset
-as data through two flops (``rsp_port_reset_sync``), which are cleared at
-once only by the domain's own reset. The other reset then asserts there at a
+as data through two flops without a reset (``rsp_port_reset_sync``), and the
+logic that both resets clear takes the AND of that synchronizer and the
+domain's own reset synchronizer. The other reset then asserts there at a
 clock edge, and no flop of a running domain, ``cmd_ready``, ``prf_ready``
 and the broadcast valids among them, changes in the middle of a cycle. The
 command unit sees ``rst_smp_n`` from the same port reset, so its ready falls
 and its round closes at one edge.
+
+The top samples each reset port with exactly one synchronizer in each clock
+domain. A change of the port that meets a setup window may be taken an edge
+late, and two synchronizers of one port could then disagree for an edge.
+With one synchronizer, all logic of a domain sees the change at the same
+edge, whichever edge that is.
+
+Each bank synchronizes ``rst_core_n`` and ``rst_ring_n`` itself, so a bank
+can leave either reset one edge before or after the top and the other
+banks. Both resets assert asynchronously in every level at once, and
+nothing passes between the levels in that edge. The top hands a slot to a
+bank only while the bank's ``slot_ready`` is high, and the bank raises it
+one ``clk_core`` edge after its own release. A ring frame reaches a bank's
+node two ``clk_ring`` edges after the node before it took the byte, because
+every node registers its input and its output.
 
 A reset must be held for three periods of the slowest clock that synchronizes
 it. Every synchronizer then samples it low on at least two edges, even when
@@ -779,10 +795,14 @@ pointer and to hold ``prf_ready`` low.
 falls, so the fabric port takes reads at the first two edges. The logic
 that serves a read (the ``clk_fab`` toggle, the ``clk_core`` phase and
 write-slot flops, and the issued and data valids) takes the core reset two
-``clk_fab`` edges after the port, by a two-flop delay of the port's
-synchronized reset, and leaves it with the port. So every read taken before
-``prf_ready`` falls, in flight at the fall or not, is answered with its
-word, the last in the cycle after the fourth edge.
+``clk_fab`` edges after the port, by a two-flop delay of the output of the
+same synchronizer (``core_reset_fab_n``), and leaves it with the port. So
+every read taken before ``prf_ready`` falls, in flight at the fall or not,
+is answered with its word, the last in the cycle after the fourth edge.
+When the fall meets the setup window of the first edge, the synchronizer
+takes it an edge late, ``prf_ready`` falls at the third edge and the serving
+logic follows two edges later, so the last read, taken at the third edge,
+is answered in the cycle after the fifth.
 ``prf_rvalid`` is cleared by ``rst_fab_n`` alone, through a ``clk_fab``
 reset synchronizer of its own.
 
