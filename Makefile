@@ -42,8 +42,8 @@ ci:
 # checks and the views of every level. Each runs even when one before it fails.
 signoff:
 	status=0; \
-	for target in signoff-bank signoff-top checks scan-shift four-state idle-ratio bank-ir-context \
-	  views; do \
+	for target in signoff-bank signoff-top checks scan-shift four-state reset-skew reset-skew-bad idle-ratio \
+	  bank-ir-context views; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -206,7 +206,8 @@ define eco2_check
 	@grep -h "^CHECK " $(ECO2_CHECK_DIR)/$(2).log | sed "s/^/$(1): /"
 endef
 
-.PHONY: clock-wires clock-wires-run clock-wires-bad changed-layers changed-layers-run changed-layers-bad
+.PHONY: clock-wires clock-wires-run clock-wires-bad changed-layers changed-layers-run changed-layers-bad \
+  reset-skew-bad
 
 # Every clock net of each level wire by wire; the other rerouted nets are
 # listed in rerouted_<level>.txt for the ECO record
@@ -297,3 +298,23 @@ checks:
 	done; \
 	echo "checks: failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
+
+# Show that the late-synchronizer runs fail on the fabric port of release 1.4.3
+# The patch puts back the port's own clk_fab synchronizer of rst_core_n. With
+# that one late, reset_min must find the read taken at the 3rd edge unanswered.
+RESET_SKEW_BAD_DIR = $(BUILD)/checks/reset_skew_bad
+
+reset-skew-bad:
+	rm -rf $(RESET_SKEW_BAD_DIR)
+	mkdir -p $(RESET_SKEW_BAD_DIR)
+	cp -r rtl $(RESET_SKEW_BAD_DIR)/rtl
+	patch -s -p1 -d $(RESET_SKEW_BAD_DIR) < tests/skew/two_fab_synchronizers.patch
+	python3 -c 'import json; print("\n".join("$(RESET_SKEW_BAD_DIR)/" + name for name in json.load(open("design.json"))["files"]))' \
+	  > $(RESET_SKEW_BAD_DIR)/rtl.f
+	@if $(MAKE) --no-print-directory reset-skew SIM_DIR=$(RESET_SKEW_BAD_DIR)/sim SKEW_RTL_FILES=$(RESET_SKEW_BAD_DIR)/rtl.f \
+	  SKEW_INSTANCES=rsp_tb.dut.u_port_reset_fab_sync SKEW_TESTS=reset_min > $(RESET_SKEW_BAD_DIR)/reset_skew.log 2>&1; then \
+	  echo "reset-skew-bad: the check passed on two clk_fab synchronizers of rst_core_n"; exit 1; fi
+	@grep -E "^reset-skew: FAIL|^CHECK" $(RESET_SKEW_BAD_DIR)/reset_skew.log
+	@grep -q "^reset-skew: FAIL reset_min rsp_tb.dut.u_port_reset_fab_sync: .*taken at clk_fab edge 3 after rst_core_n fell" \
+	  $(RESET_SKEW_BAD_DIR)/reset_skew.log
+	@echo "reset-skew-bad: the check fails at the read taken at the 3rd clk_fab edge, as it must"

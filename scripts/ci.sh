@@ -38,6 +38,8 @@ check spare-bad make spare-report-bad
 check early-bank make early-bank
 check abstract-bank make abstract-bank
 check early-top make early-top
+check reset-skew make reset-skew
+check reset-skew-bad make reset-skew-bad
 
 echo "ci: failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
