@@ -23,7 +23,8 @@ rows DR-53 and DR-54 from its builds. Rows DR-55 to DR-58 are faults of
 release 1.4.1's RTL found against the interface specification, each with
 its failing case, and mended in release 1.4.2; no review of a plan preceded
 them. Row DR-59 is a fault of release 1.4.2's RTL found the same way and
-mended in release 1.4.3.
+mended in release 1.4.3, and row DR-60 one of release 1.4.3's RTL, mended in
+release 1.4.4.
 
 Tests are runs of the top-level testbench, named by the plusarg that selects
 them. Flow runs are sign-off timing at the slow and fast corners and the
@@ -638,6 +639,22 @@ project's skew, hold-buffer, idle-ratio and utilization scripts.
        edges after the port closes, and ``prf_rvalid`` only the fabric
        reset, so every read taken is answered.
      - ``reset_min`` (13 falls over the ``clk_fab`` period), R107
+   * - DR-60
+     - Full-rate fabric reads with ``rst_core_n`` alone falling in the setup
+       window of a ``clk_fab`` edge. The port's close and the serving
+       logic's reset came from two ``clk_fab`` synchronizers of
+       ``rst_core_n``. When the port's took the fall an edge after the
+       other's, the port took a read at the third edge and the serving
+       logic reset before answering it.
+     - serious
+     - The top samples each reset port with one synchronizer in each clock
+       domain. The port reset is the AND of the fabric reset's and that
+       synchronizer's outputs, and the serving logic's delay is timed from
+       the same output. The FIFO resets on ``clk_core`` and ``clk_smp`` are
+       built the same way. The banks keep their own synchronizers, since
+       only handshakes and registered ring hops pass between the levels.
+     - ``make reset-skew`` (each reset synchronizer late alone, and all
+       late, in five runs), ``make reset-skew-bad``, R110
    * - DR-E1
      - A detailed route of the whole database rewired 312 released nets in
        ECO 1, 21 of them clock nets, and sign-off's frozen clock tree

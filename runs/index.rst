@@ -846,6 +846,16 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 383,530 bank, 488,988 top
+   * - R110
+     - rsp_top 1.4.4 RTL
+     - a9007fc to 2db07e0
+     - one synchronizer of each reset port in each domain of the top; ``make reset-skew`` passes 80 of 80 runs, and fails 3 of 85 on release 1.4.3's RTL with the port's ``clk_fab`` synchronizer late
+     -
+     -
+     -
+     -
+     -
+     -
    * - R109
      - rsp_bank, rsp_top 1.4.3
      - f0109ca
