@@ -5,16 +5,17 @@ Bismuth-RSP integration notes
 macro in IHP SG13G2 that contains the four hardened correlator banks
 (``rsp_bank``) and the four profile SRAMs. You integrate it from the views
 that ``make views`` writes, and you drive its ports as *Bismuth-RSP
-interface* specifies. This edition describes release 1.4.3. Its RTL is
-release 1.4.2's with one fault mended (reads that the fabric port took
-after ``rst_core_n`` fell went unanswered, see Resets), and the top is laid
-out again from it with release 1.4's flow, floorplan and spare groups. The
-bank is release 1.4.2's, unchanged. Figures that come from the release
-1.4.3 build name R108. Sections that quote release 1.4's layouts (R92,
-R93), ECO 2 (R97 to R101) or release 1.3's layouts (R78, R81) say so;
-those layouts came from the same flow and floorplans, and their figures are
-not re-measured on release 1.4.3. runs/index.rst gives the commit of each
-run, and the records in runs/ give the reports.
+interface* specifies. This edition describes release 1.4.4. Its RTL is
+release 1.4.3's with one fault mended (a fabric read was lost when the two
+``clk_fab`` synchronizers of ``rst_core_n`` took a fall on different edges,
+see Resets), and the top is laid out again from it with release 1.4's flow,
+floorplan and spare groups. The bank is release 1.4.2's, unchanged. Figures
+that come from the release 1.4.4 build name R111. Sections that quote
+release 1.4's layouts (R92, R93), ECO 2 (R97 to R101) or release 1.3's
+layouts (R78, R81) say so; those layouts came from the same flow and
+floorplans, and their figures are not re-measured on release 1.4.4.
+runs/index.rst gives the commit of each run, and the records in runs/ give
+the reports.
 
 Views
 -----
@@ -671,7 +672,10 @@ port, so each limit is two edges shorter.
 The testbench's ``reset_min`` run applies every reset at its minimum length,
 alone at several phases of a FIFO write, a ring access and a fabric read,
 and all together in mid-traffic, and checks every slot after it against the
-model. It passes in sign-off's bench check (R81).
+model. It passes in sign-off's bench check (R81). ``make reset-skew`` runs
+it and four more reset runs with each reset synchronizer, and then all of
+them, taking its input an edge late, as a change in a setup window would
+be taken, and every run passes (R110).
 
 Scan
 ----
@@ -974,9 +978,11 @@ open in signoff/pending. The items below stay open from earlier releases.
        read gate of the top's node only through THRESHOLD under
        ``rst_core_n``, and a fault in one node alone was not simulated.
        The reset-edge checks give a reset that falls on an edge one edge
-       more, cannot meet a synchronizer's setup window in RTL simulation,
-       and are off in test mode. The fabric-read check under
-       ``rst_core_n`` keeps every fall at least 0.119 ns from a clock
-       edge, so a fall in the first edge's setup window is not reached, and
-       runs with ``scan_mode`` low. Four of the top's 30 drawn mutants and
+       more and are off in test mode. A fall of ``rst_core_n`` in the
+       first ``clk_fab`` edge's setup window is simulated by holding the
+       synchronizer's first stage for one edge (R110): the port takes its
+       last read at the 3rd edge, the last answer comes in the cycle after
+       the 5th, and no read is lost. Those runs hold one synchronizer late
+       or all of them, never two against the rest, and run at one seed
+       with ``scan_mode`` low. Four of the top's 30 drawn mutants and
        three of its 20 control mutants survive (tb/README.rst, Mutants).

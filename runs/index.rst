@@ -846,6 +846,16 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 383,530 bank, 488,988 top
+   * - R111
+     - rsp_bank, rsp_top 1.4.4
+     - 4b408b6
+     - bank whole sign-off PASS with the record, top whole sign-off PASS with ``--record``; own checks, reset-skew and views pass; flat skew 0.402 ns
+     - +0.636 bank, +0.265 top
+     - 0
+     - +0.046 bank, +0.051 top
+     -
+     - 0
+     - 386,028 bank, 486,916 top
    * - R110
      - rsp_top 1.4.4 RTL
      - a9007fc to 2db07e0

@@ -43,20 +43,20 @@ rsp_top,bench_lanes,16
 rsp_top,bench_load_end_ns,57032
 rsp_top,bench_load_start_ns,53098
 rsp_top,bench_slot_latency_cycles,586
-rsp_top,cell_area_um2,489946
-rsp_top,core_area_um2,1.36579e+06
-rsp_top,die_area_um2,7.78503e+06
-rsp_top,excepted_endpoints,711
+rsp_top,cell_area_um2,486916
+rsp_top,core_area_um2,1.36598e+06
+rsp_top,die_area_um2,7.78609e+06
+rsp_top,excepted_endpoints,689
 rsp_top,exceptions,22
-rsp_top,hold_slack_ns,0.054833
+rsp_top,hold_slack_ns,0.051123
 rsp_top,max_delays_ns,7.1428
 rsp_top,period_ns,7.1428
-rsp_top,power_mw,62.3333
-rsp_top,setup_slack_ns,0.346919
+rsp_top,power_mw,62.2817
+rsp_top,setup_slack_ns,0.264999
 rsp_top,slot_latency_margin,84
-rsp_top,synth_cells,15601
-rsp_top,timed_endpoints,22408
-rsp_top,wire_length_um,2.92995e+06
+rsp_top,synth_cells,15615
+rsp_top,timed_endpoints,22391
+rsp_top,wire_length_um,2.92012e+06
 rsp_top_eco1,bench_idle_end_ns,185287
 rsp_top_eco1,bench_idle_start_ns,164287
 rsp_top_eco1,bench_lanes,16
