@@ -12,6 +12,12 @@ commit, its sign-off, its measured figures and what it closed and left open.
      - Clean run
      - Release bars
      - Sign-off
+   * - 1.4.4
+     - 9d66ad4
+     - R112
+     - R112
+     - PASS at both levels in the working build (R111); the clean run R112
+       under the release bars has not finished
    * - 1.4.3
      - f0109ca
      - R109
@@ -61,6 +67,34 @@ commit, its sign-off, its measured figures and what it closed and left open.
      - R54
      - R55
      - PASS (R54, R55)
+
+Release 1.4.4
+-------------
+
+Release 1.4.4 mends one fault of release 1.4.3's RTL (DR-60, R110) and lays
+the top out again from it, with release 1.4's flow, floorplan and spare
+groups. The bank's RTL and layout are release 1.4.2's. The top sampled
+``rst_core_n`` on ``clk_fab`` with two synchronizers, one closing the fabric
+port and one timing the reset of the logic that serves a read. A fall in a
+setup window can reach them on different edges, and with the port's late,
+the port took a read at the third edge that the serving logic reset before
+answering. The top now samples each reset port with one synchronizer in
+each clock domain, and the port and FIFO resets are the AND of their
+domain's synchronizers. ``make reset-skew`` holds each reset synchronizer,
+and then all of them, an edge late in five reset runs, and fails on release
+1.4.3's fabric port. The interface specification states the setup-window
+case of ``rst_core_n`` for the fabric port and the 5th edge for a release in
+a setup window.
+
+The working build R111 was signed off with ``--record`` at 4b408b6 (bank 30
+passed with the record check, top 30 passed). Its top: sign-off setup and
+hold +0.265 and +0.051 ns, flat setup +0.265 ns and hold +0.038 ns, flat
+``clk_core`` skew 0.402 ns at slow and 0.188 ns at fast with 3.068 ns
+insertion, idle ratio 12.44%, load power 18.734 mW, sign-off power
+62.282 mW, hold buffers 0.70%, utilization 54.4% and a die of 7,786,095 um2.
+The bank's figures are release 1.4.2's. Mutants: 26 of 30 and 17 of 20 at
+the top, 26 of 30 and 16 of 20 at the bank. The clean run R112 of commit
+9d66ad4, ``make signoff SIGNOFF_FLAGS=--release``, has not finished.
 
 Release 1.4.3
 -------------
