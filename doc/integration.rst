@@ -6,9 +6,7 @@ macro in IHP SG13G2 that contains the four hardened correlator banks
 (``rsp_bank``) and the four profile SRAMs. You integrate it from the views
 that ``make views`` writes, and you drive its ports as *Bismuth-RSP
 interface* specifies. This edition describes release 1.4.4. Its RTL is
-release 1.4.3's with one fault mended (a fabric read was lost when the two
-``clk_fab`` synchronizers of ``rst_core_n`` took a fall on different edges,
-see Resets), and the top is laid out again from it with release 1.4's flow,
+release 1.4.3's with one fault mended (see Resets), and the top is laid out again from it with release 1.4's flow,
 floorplan and spare groups. The bank is release 1.4.2's, unchanged. Figures
 that come from the release 1.4.4 build name R111. Sections that quote
 release 1.4's layouts (R92, R93), ECO 2 (R97 to R101) or release 1.3's
