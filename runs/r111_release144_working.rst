@@ -76,8 +76,8 @@ read word register (``u_profile.data``), at +0.265 ns against the +0.10 ns
 aim. The
 flat hold margin of 0.038 ns is in shift mode at the fast corner, across a
 bank's boundary, above the 0.03 ns aim. The bank's control mutants fell
-from 17 to 16 of 20: survivor 100 (a node's ``access_pending`` held at 1,
-which only opens the bank's clock gate) was not caught or set aside in this
-run. The bank's RTL and draw are unchanged, and the run shared the machine
-with the simulations of R110, so a proof that timed out is the likely
-cause. This was not examined further.
+from 17 to 16 of 20. Mutant 90 (``rsp_lane.sv:34``, ``clear`` held at 0 in
+the lane's add flag) is in release 1.4.3's draw too, where the clean run
+R109 recorded it as equivalent and replaced it. Here its proof ended undecided
+(ABC reached its frame limit), so it counts as a survivor. The bank's RTL is
+unchanged, and the cause of the different proof outcome was not found.
