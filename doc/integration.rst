@@ -951,9 +951,9 @@ the other survivors.
 Open items
 ----------
 
-Check the Status section of README.rst for release 1.4.3's commit and its
-sign-off. The flat ``clk_core`` skew meets the 0.50 ns aim in release 1.4.3
-(0.361 ns at slow, 0.167 ns at fast, make clock-skew, R108), so no aim is
+Check the Status section of README.rst for release 1.4.4's commit and its
+sign-off. The flat ``clk_core`` skew meets the 0.50 ns aim in release 1.4.4
+(0.402 ns at slow, 0.188 ns at fast, make clock-skew, R111), so no aim is
 open in signoff/pending. The items below stay open from earlier releases.
 
 .. list-table::

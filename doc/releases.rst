@@ -16,8 +16,7 @@ commit, its sign-off, its measured figures and what it closed and left open.
      - 9d66ad4
      - R112
      - R112
-     - PASS at both levels in the working build (R111); the clean run R112
-       under the release bars has not finished
+     - PASS at both levels under the release bars (R112)
    * - 1.4.3
      - f0109ca
      - R109
@@ -93,8 +92,12 @@ hold +0.265 and +0.051 ns, flat setup +0.265 ns and hold +0.038 ns, flat
 insertion, idle ratio 12.44%, load power 18.734 mW, sign-off power
 62.282 mW, hold buffers 0.70%, utilization 54.4% and a die of 7,786,095 um2.
 The bank's figures are release 1.4.2's. Mutants: 26 of 30 and 17 of 20 at
-the top, 26 of 30 and 16 of 20 at the bank. The clean run R112 of commit
-9d66ad4, ``make signoff SIGNOFF_FLAGS=--release``, has not finished.
+the top, 26 of 30 and 16 of 20 at the bank, where mutant 90's proof ended
+undecided. The clean run R112 of commit 9d66ad4, ``make signoff
+SIGNOFF_FLAGS=--release``, rebuilt both DEFs byte for byte (bank 2f7f7f38,
+top aff3f5e6), gave SIGNOFF PASS at both levels under the release bars with
+the record check, and passed every own check, the late-synchronizer runs
+and the views.
 
 Release 1.4.3
 -------------

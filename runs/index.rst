@@ -846,6 +846,16 @@ corner with the functional constraints; hold is at the fast corner.
      -
      - 0
      - 383,530 bank, 488,988 top
+   * - R112
+     - rsp_bank, rsp_top 1.4.4
+     - 9d66ad4
+     - clean ``make signoff SIGNOFF_FLAGS=--release``: bank and top PASS under the release bars with the record, every own check, reset-skew and the views pass, DEFs equal to R111
+     - +0.636 bank, +0.265 top
+     - 0
+     - +0.046 bank, +0.051 top
+     -
+     - 0
+     - 386,028 bank, 486,916 top
    * - R111
      - rsp_bank, rsp_top 1.4.4
      - 4b408b6
