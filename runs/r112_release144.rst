@@ -33,4 +33,6 @@ hold +0.636 and +0.046 ns (bank), +0.265 and +0.051 ns (top), flat setup
 an undecided proof and counts as a survivor (see R111).
 
 The release bars ran in these same two runs, so no separate
-``signoff run --release`` was made.
+``signoff run --release`` was made. CI (``.ci/run``, empty HOME) on a clean
+clone of c5b3f1e, which adds only documents and run records to 9d66ad4,
+passed 13 checks with none failed, in 858 s.
