@@ -97,9 +97,10 @@ What each reset does alone
        meets the setup window of the first edge, the port sees it at the
        third edge instead: it takes its last read at the third edge, the
        last answer comes in the cycle after the fifth edge, and again no
-       read is lost. ``prf_rvalid`` then stays low until the release. A ring access to a ``clk_core``
-       register is answered with status 1 (no acknowledge). The tag counter keeps
-       counting and the profile store keeps its contents.
+       read is lost. ``prf_rvalid`` then stays low until the release. A
+       ring access to a ``clk_core`` register is answered with status 1 (no
+       acknowledge). The tag counter keeps counting and the profile store
+       keeps its contents.
    * - ``rst_smp_n``
      - The sample port register, the tag counter and both FIFO pointers are
        cleared. The ``clk_core`` side sees the reset at the second
